@@ -1,0 +1,264 @@
+Bourree-HJ specification
+========================
+
+Bourree-HJ is one hash-join engine of the database accelerator. Rows of 256 bits arrive on an AXI4-Stream, each marked build or probe. A build row is hashed on a composite key and stored in a slot of one bucket of one of four table partitions. A probe row is hashed the same way, reads the same bucket, and every slot that matches gives one joined result row on a second AXI4-Stream. The engine is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with hold closed at the fast corner too.
+
+The design has two levels. ``hj_engine`` is the top. ``hj_partition`` is hardened once and placed four times as ``u_part0`` to ``u_part3``. The ports, registers and every outcome that can be seen from outside are given in the interface document (doc/interface.rst). This document covers how the engine works inside and why it is sized as it is.
+
+Function
+--------
+
+The key-assembly crossbar gathers up to four key columns from the row. Each column is 1 to 4 bytes wide, starts at a programmable byte offset and sits zero-extended in its own 32-bit field of the 128-bit key. A column is off, an equality column, or the one residual column. The hash is CRC-32C over the key with every column that is not an equality column forced to zero, so the residual column never moves a row to another bucket. Two hash bits pick the partition, eight the bucket and sixteen more form a tag that is stored with the row.
+
+A build row gets the next 16-bit row ID and a 32-bit payload taken from the row. The partition reads the bucket's valid bits, picks the lowest free slot, writes the key and the ``{row ID, tag, payload}`` word, and sets the valid bit in one cycle. A build into a full bucket is dropped and counted.
+
+A probe reads all four slots of its bucket and compares every enabled column of all of them at once. A slot matches when it is valid, its tag is equal, every equality column is equal and the residual comparison holds. Each match gives one result row, in slot order, carrying the build row ID, the build payload and the first 24 bytes of the probe row.
+
+Stream order is the contract. A probe sees every build accepted before it, including one in the cycle just before it in the same bucket. A table clear travels down the request pipeline as a command, so it takes effect in stream order too.
+
+Pipeline
+--------
+
+No stage after the ingress ever stalls. The hash pipeline and the partitions run at a fixed latency, and flow control is done once, at the ingress, by admission. Every partition answers after the same number of cycles, so responses come back in request order and only one partition answers in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - level
+   * - 0
+     - ingress register, row accepted
+     - top
+   * - 1
+     - probe row written to staging; crossbar, first level of byte select
+     - top
+   * - 2
+     - crossbar, second level and width masking; the key keeps the residual column
+     - top
+   * - 3
+     - CRC-32C with the equality mask applied at its input
+     - top
+   * - 4
+     - dispatch register
+     - top
+   * - 5
+     - request channel stage
+     - top
+   * - 6
+     - partition input register
+     - partition
+   * - 7
+     - SRAM read or write, slot allocation on the valid flops
+     - partition
+   * - 8, 9
+     - two compare stages
+     - partition
+   * - 10
+     - partition output register
+     - partition
+   * - 11
+     - response channel stage
+     - top
+   * - 12
+     - response register, record written into the return buffer
+     - top
+   * - 13
+     - head record expanded into a row, staging read issued
+     - top
+   * - 14
+     - result row assembled and written into the result queue
+     - top
+   * - 15
+     - result queue read
+     - top
+   * - 16
+     - output register, ``m_axis_tvalid``
+     - top
+
+With ``m_axis_tready`` high the first result transfer is on edge 17, against the limit of 18.
+
+Admission
+~~~~~~~~~
+
+The return buffer holds 16 match records in flops. Every probe reserves one entry when it is accepted and gives it back when its record leaves the buffer, so ``s_axis_tready`` is low once 16 probes are in flight. The probe being accepted is counted too, so the buffer can never overflow. A record with k matches expands into k rows, one per cycle, and only when the result queue has a free entry for the row, counting the rows already between the expansion and the queue. Back-pressure from the consumer therefore stops the expansion and fills the return buffer, and the ingress then stops taking probes. No stage after the ingress stalls and no row is lost.
+
+A probe accepted on edge t gives its entry back on edge t + 13 when nothing contends, so 13 probes are in flight in steady state. The depth of 16 leaves three entries for the one-cycle delay of the registered ready and for occasional two-match probes, and a probe is accepted in every cycle while each matches at most one row.
+
+The staging read is issued for the record at the head of the return buffer, once for every row of that record. Every row of a multi-match probe therefore carries its own probe's bytes, whatever arrives behind it. A staging entry is indexed by the 7-bit probe sequence number and is free once its record has left the buffer. With at most 16 probes in flight the 128 entries are never reused early.
+
+Table clear
+~~~~~~~~~~~
+
+A write of ``CONTROL.CLEAR_TABLE`` raises a request in the register block. The ingress gives the clear its own slot by holding ``s_axis_tready`` low for one cycle and loading a clear command instead of a row, even while admission is closed. The APB write completes only after that, so every row offered after ``pready`` follows the clear. The command resets the row ID counter as it enters and clears every valid bit of all four partitions when it reaches the allocation stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - size (um)
+     - contents
+   * - key store
+     - ``fakeram_256x128``
+     - 4 a partition
+     - 16.72 x 84.00
+     - the slot's 128-bit key, one macro per slot
+   * - payload store
+     - ``fakeram_256x64``
+     - 4 a partition
+     - 16.72 x 42.00
+     - ``{row ID, tag, payload}``, one macro per slot
+   * - probe staging
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.60
+     - 256-bit probe rows by sequence number
+   * - result queue
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.00
+     - 256-bit result rows, 64 deep
+
+Each macro stands behind a wrapper that holds the BIST multiplexer on every input and disables the macro in scan mode. The kit ships no usable model for the register files and a write model for the single-port macros that ORs the data into memory, so the project's own models in models/ are used in simulation. The macros have a typical view only, so their timing carries a 10% derate and every figure that depends on them is an estimate.
+
+Valid bits are 256 x 4 flops in each partition, so a clear takes one cycle.
+
+Slots per bucket
+~~~~~~~~~~~~~~~~
+
+``SLOTS`` sits in ``hj_pkg`` and may be 2 to 4. Only 4 gives the 40 macros of the plan. The cell counts of the first synthesis and the choice are recorded under "Sizes and margins".
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.0 ns, 10 ns in scan shift
+     - datapath, partitions, register file, BIST engines and failure record
+   * - ``pclk``
+     - 10 ns
+     - APB side of the bridge
+   * - ``tck``
+     - 20 ns
+     - TAP controller and its registers
+
+The three clocks are asynchronous to each other. The APB bridge crosses into ``clk`` by a four-phase request and acknowledge through two-flop synchronizers, with address, data and direction held in pclk flops while the request is open. The pclk side raises a request only while it sees the acknowledge low, so a stale acknowledge left by ``presetn`` can never complete a new access. The clk side holds the read data in a register that resets on ``por_n`` only, loads it before the acknowledge rises and keeps it until the request closes, so a functional reset cannot change read data between the acknowledge and the pclk edge that samples it.
+
+TAP commands cross by a toggle that flips on each Update-DR of MBIST_CTRL with a 1. The toggle and its clk-side copy reset on ``por_n`` only. A ``trst_n`` after an odd number of commands would otherwise change the toggle and look like a new command in the clk domain, and BIST would wipe the tables in live traffic. BIST status crosses back as a synchronized stable flag, and the record fields are captured in ``tck`` only while that flag is set.
+
+All flops outside the TAP use synchronous resets, because the ASAP7 scan flops have none. Each reset is synchronized in two flops of the domain it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+     - latency
+   * - ``rst_n``
+     - clears the datapath, rows in flight, valid bits, return buffer, staging and queue pointers, registers, counters and row IDs; the clk half of the APB bridge then answers every access with an error and no action
+     - asserted after the second clk edge that sees it low; ``s_axis_tready`` and ``m_axis_tvalid`` fall with it; released after the second edge that sees it high, and ready may rise one edge later
+   * - ``presetn``
+     - resets the pclk half of the APB bridge; ``pready`` stays low
+     - two pclk edges
+   * - ``trst_n``
+     - resets the TAP asynchronously; synchronized into clk it clears the failure record
+     - at once in the TAP, within three clk edges for the record
+   * - ``por_n``
+     - everything, the failure record and the command toggle included
+     - as above in each domain
+
+The partitions get the synchronized ``rst_n`` and ``bist_rst_n`` from the top. The functional reset never touches the BIST engines or the failure record, which reset on ``bist_rst_n`` (power-on) only.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clk
+     - ``scan_mode``
+     - ``scan_en``
+     - BIST select
+   * - func
+     - 1.0 ns
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 10 ns, pclk in phase
+     - 1
+     - 1
+     - 0
+   * - capture
+     - 1.0 ns
+     - 1
+     - 0
+     - 0
+   * - bist
+     - 1.0 ns
+     - 0
+     - 0
+     - 1
+
+Test
+----
+
+Full scan with clock gating. Synthesis maps flops to plain flops, which the flow swaps for their scan twins after the floorplan and stitches by placement after the first global placement. Each partition has eight chains and the top eight more, all on top-level ports: chain ``8p+k`` is chain k of ``u_part{p}`` and chains 0 to 7 are the top's. A lockup latch clocked by the launching clock sits wherever a chain passes between clk and pclk flops and at the end of every partition chain. The TAP and its registers stay off the chains, since they set up the test. Clock gates are ICG cells whose test enable is ``scan_en``.
+
+BIST runs March C- on all 40 macros at once: five engines, one in each partition and one at the top, start together from the BIST controller. Before a run, the datapath is flushed. The ingress closes, every accepted row is processed, every owed result row is sent on ``m_axis`` as the consumer takes it, and then the tables, return buffer, staging and queue pointers and admission counts are cleared. AXI4-Stream does not allow a valid row to be withdrawn, so the owed rows are drained rather than discarded. If the consumer never takes them, ``rst_n`` empties the queue and the run goes on.
+
+Each engine reports, per cycle, its lowest failing macro with address and lowest failing bit, and the number of failing reads. The failure record keeps the first failure, by cycle and then by lowest macro ID, and adds all five counts with saturation at 255. March C- takes ten operations a word, so a partition's 256-word macros take 2,560 cycles and the top's register files fewer. With the flush and the TAP crossing a run stays well inside the 20,000 cycles allowed.
+
+Floorplan and clocking
+----------------------
+
+The top outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Partitions ``u_part1``, ``u_part2`` and ``u_part3`` stand in a row along the south edge, and ``u_part0`` above ``u_part1``, with channels of 12 um or less between them. The top's logic and its eight register-file macros fill the hub column between ``u_part0`` and the notch and the strip above ``u_part0``, which reaches the west edge for the ingress and the north edge for APB, TAP and scan. The strip between ``u_part2``, ``u_part3`` and the notch is a wider corridor that carries the request and response buses around the notch.
+
+The partition's pins sit on its north edge toward the east end. ``u_part0`` and ``u_part1`` are placed as drawn and ``u_part2`` and ``u_part3`` are mirrored (FN), so every pin group faces the hub or the corridor. ``u_part1``'s pins face ``u_part0`` across a 12 um channel that cannot carry all of its nets sideways, so part of its buses, the response at least, comes down over ``u_part0`` on M7. The result stream runs from the hub to the south-edge pins on M7, with its output registers placed for the 500 ps budget.
+
+Partitions route on M1 to M6 with supply pins on M6. The top routes signals up to M7, and M8 and M9 carry power from bumps on a 50 um array over the whole outline.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - ingress bandwidth
+     - 256 Gb/s
+     - 256 bits a cycle at 1.0 GHz
+   * - table capacity
+     - 4,096 build rows
+     - 4 partitions x 256 buckets x 4 slots
+   * - macro area of a partition
+     - 8,427 um2
+     - 4 x 1,404.5 + 4 x 702.2
+   * - macro area of the top
+     - 2,060 um2
+     - 4 x 280.9 + 4 x 234.1
+   * - probe latency
+     - 17 cycles
+     - pipeline table, limit 18
+   * - return buffer depth
+     - 16
+     - 13 probes in flight in steady state, plus margin
+   * - BIST run
+     - about 2,600 cycles
+     - 10 x 256 operations, plus flush and crossing
+   * - IR drop shares
+     - 0.5% partition, 2.5% top
+     - the 3% budget split between the levels, whose drops add
+   * - power for the drop check
+     - at least 100 mW
+     - 1.25 x the greater of the probe workload and BIST (40 macros x 2.0 mW)
