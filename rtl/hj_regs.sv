@@ -66,6 +66,7 @@ module hj_regs (
   logic        access_error;
   logic        do_write;
   logic        clear_counters;
+  logic        clear_counters_q;
   logic        clear_table;
 
   // Address decode
@@ -208,8 +209,18 @@ module hj_regs (
   end
 
   // Event counters
+  // The clear is registered first, so the address decode does not sit in
+  // front of the counters' adders. It still acts before reg_done reaches pclk.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || clear_counters) begin
+    if (!core_rst_n) begin
+      clear_counters_q <= 1'b0;
+    end else begin
+      clear_counters_q <= clear_counters;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || clear_counters_q) begin
       rows_count <= '0;
       builds_count <= '0;
       probes_count <= '0;
