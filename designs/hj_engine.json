@@ -1,0 +1,117 @@
+{
+  "top": "hj_engine",
+  "files": [
+    "rtl/hj_pkg.sv",
+    "rtl/hj_apb_bridge.sv",
+    "rtl/hj_bist_ctrl.sv",
+    "rtl/hj_bist_top.sv",
+    "rtl/hj_bucket_valid.sv",
+    "rtl/hj_channel_stage.sv",
+    "rtl/hj_clock_gate.sv",
+    "rtl/hj_crc32c.sv",
+    "rtl/hj_dispatch.sv",
+    "rtl/hj_engine.sv",
+    "rtl/hj_ingress.sv",
+    "rtl/hj_key_crossbar.sv",
+    "rtl/hj_march_engine.sv",
+    "rtl/hj_partition.sv",
+    "rtl/hj_partition_bist.sv",
+    "rtl/hj_probe_staging.sv",
+    "rtl/hj_ram_256x128.sv",
+    "rtl/hj_ram_256x64.sv",
+    "rtl/hj_regfile_128x64.sv",
+    "rtl/hj_regfile_64x64.sv",
+    "rtl/hj_regs.sv",
+    "rtl/hj_reset_ctrl.sv",
+    "rtl/hj_result_expand.sv",
+    "rtl/hj_result_queue.sv",
+    "rtl/hj_return_buffer.sv",
+    "rtl/hj_slot_compare.sv",
+    "rtl/hj_sync.sv",
+    "rtl/hj_tap.sv",
+    "rtl/hj_test_ctrl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "por_n",
+      "active": "low"
+    },
+    {
+      "port": "presetn",
+      "active": "low"
+    },
+    {
+      "port": "trst_n",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "hj_engine_tb",
+    "files": [
+      "tb/hj_ref_model.sv",
+      "tb/hj_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=multimatch +seed=3",
+      "+test=residual +seed=4",
+      "+test=full_buckets +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=apb +seed=7",
+      "+test=resets +seed=8",
+      "+test=bist +seed=9",
+      "+test=bist_fault +seed=10 +stuck0=u_part1.g_slot[0].u_key_ram,17,5,1 +stuck1=u_part1.g_slot[0].u_payload_ram,17,9,1",
+      "+test=bist_saturate +seed=11 +stuck0=u_queue.g_lane[2].u_ram,-1,13,1",
+      "+test=tap_toggle +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/hj_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "hj_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hj_engine.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
