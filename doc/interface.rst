@@ -140,7 +140,7 @@ All ports are synchronous to the clock named in the table. Asynchronous inputs a
      - in
      - 40
      - clk
-     - chain inputs; chain 8p+k is chain k of partition p, chains 0 to 7 belong to the top
+     - chain inputs; chains 0 to 7 belong to the top and chain 8(p+1)+k is chain k of partition p
    * - ``scan_out``
      - out
      - 40
