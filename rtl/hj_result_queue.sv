@@ -136,7 +136,9 @@ module hj_result_queue
   end
 
   assign m_axis_tdata = {12'd0, out_word[FIELD_BITS-1:0]};
-  assign m_axis_tlast = out_word[FIELD_BITS];
+  // The output word has no reset and may hold unknown read data while idle,
+  // so tlast is qualified with the valid flop to keep the control output known.
+  assign m_axis_tlast = out_word[FIELD_BITS] & out_valid;
 
   // No transfer may complete while the core reset is applied.
   assign m_axis_tvalid = out_valid & rst_n;
