@@ -1,0 +1,233 @@
+# Bourree-HJ build, by level and stage, and the checks on each stage's results
+#
+# Every layout stage runs flow/STAGE.tcl in the router, with this environment:
+#   DESIGN          hj_partition or hj_engine
+#   BUILD_DIR       build/DESIGN, where each stage reads the checkpoint before it and writes its own
+#   PLATFORM_DIR    $(FLOW_HOME)/platforms/asap7
+#   LIB_DIR         build/lib, the kit's cell libraries decompressed (LVT, RVT and SLVT at SS, TT and FF)
+#   SDC_FILES       constraints/DESIGN.sdc
+#   SIGNOFF_MODE    func unless given; the constraints read it
+#   NUM_CORES       4
+#   CORNER          SS, TT or FF, for abstract only
+# Constraints also read PORT_DRIVERS (0 leaves out the ports' driving cells, for timing views) and, at the top,
+# PARTITION_CORNERS (the number of corners of the partition's views, 3 unless given; 1 derates them as typical
+# only).
+#
+# Stages and what they leave in BUILD_DIR:
+#   synth           synth.v, synth/ (reports), synth_stages/ (for the equivalence check)
+#   floorplan       1_floorplan.odb and .def
+#   pdn             2_pdn.odb
+#   scan_swap       3_scan_swap.odb
+#   place_global    4_place_global.odb and .def
+#   scan_stitch     5_scan_stitch.odb and .def
+#   place_detail    6_place_detail.odb and .def
+#   cts             7_cts.odb and .def
+#   route_global    8_route_global.odb
+#   route_detail    9_route.odb, .def, .v and .spef
+#   finish          final.def, final.v and final.gds
+#   views           views/hj_partition.lef and views/hj_partition_slow, _typical and _fast.lib, from the routed
+#                   partition (partition only)
+#   abstract        the same views from the placed partition, for an early start of the top (partition only)
+# A stage runs again only when the content of its inputs changes: each result depends on a hash file that is
+# rewritten only when the hash of the inputs differs.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := build/lib
+NUM_CORES := 4
+SIGNOFF_MODE ?= func
+MODES := func shift capture bist
+LEVELS := hj_partition hj_engine
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail finish
+
+include tools/tools.mk
+-include tools/sim.mk
+
+.PHONY: all synth $(STAGES) views abstract check check-sdc equivalence early lint versions ci clean FORCE
+all: $(addsuffix -finish,$(LEVELS))
+
+# Cell libraries
+LIB_STAMP := $(LIB_DIR)/.decompressed
+$(LIB_STAMP):
+	mkdir -p $(LIB_DIR)
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_{SS,TT,FF}_nldm_2[12]*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) gzip -dc $$file > $(LIB_DIR)/$$name ;; *) cp $$file $(LIB_DIR)/$$name ;; esac; \
+	done
+	touch $@
+
+# Sources of a level, from its design file when there is one
+rtl_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),\
+  rtl/hj_pkg.sv $(filter-out rtl/hj_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# The partition's views for the top: the laid-out ones, else none (synthesis then takes it as a black box)
+view_dir := build/hj_partition/views
+partition_views := $(view_dir)/hj_partition.lef $(addprefix $(view_dir)/hj_partition_,slow.lib typical.lib fast.lib)
+block_views = $(if $(filter hj_engine,$(1)),$(partition_views))
+block_slow_view = $(if $(filter hj_engine,$(1)),$(wildcard $(view_dir)/hj_partition_slow.lib))
+
+level_env = DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
+  SDC_FILES=constraints/$(1).sdc SIGNOFF_MODE=$(SIGNOFF_MODE) NUM_CORES=$(NUM_CORES)
+
+sdc_files = $(wildcard constraints/common.sdc constraints/$(1).sdc)
+stage_scripts = $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views abstract))
+flow_shared = $(filter-out $(stage_scripts),$(sort $(wildcard flow/*.tcl flow/*.py))) $(wildcard flow/$(1).vars)
+
+# $(call stamp,FILES,WORDS) writes the target only when the hash of the files and words differs from its own.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+FORCE:
+
+# Synthesis
+build/%/synth.hash: FORCE
+	$(call stamp,tools/synth.tcl $(call rtl_files,$*) $(wildcard designs/$*.json) $(call sdc_files,$*) \
+	  $(call block_slow_view,$*),$(SIGNOFF_MODE))
+
+build/%/synth.v: build/%/synth.hash | $(LIB_STAMP)
+	$(call level_env,$*) BLOCK_LIBS="$(call block_slow_view,$*)" $(SYNTHESIZE) 2>&1 | tee build/$*/synth.log
+	cat build/$*/synth/cells.txt
+
+# Layout stages: $(call stage,STAGE,RESULT,PREVIOUS RESULT)
+define stage
+build/%/$(2).hash: build/%/$(3) FORCE
+	$$(call stamp,$$< flow/$(1).tcl $$(call flow_shared,$$*) $$(call sdc_files,$$*) $$(wildcard $$(call block_views,$$*)),\
+	  $$(SIGNOFF_MODE))
+
+build/%/$(2): build/%/$(2).hash | $$(LIB_STAMP)
+	$$(call level_env,$$*) $$(LAYOUT) flow/$(1).tcl 2>&1 | tee build/$$*/$(1).log
+endef
+$(eval $(call stage,floorplan,1_floorplan.odb,synth.v))
+$(eval $(call stage,pdn,2_pdn.odb,1_floorplan.odb))
+$(eval $(call stage,scan_swap,3_scan_swap.odb,2_pdn.odb))
+$(eval $(call stage,place_global,4_place_global.odb,3_scan_swap.odb))
+$(eval $(call stage,scan_stitch,5_scan_stitch.odb,4_place_global.odb))
+$(eval $(call stage,place_detail,6_place_detail.odb,5_scan_stitch.odb))
+$(eval $(call stage,cts,7_cts.odb,6_place_detail.odb))
+$(eval $(call stage,route_global,8_route_global.odb,7_cts.odb))
+$(eval $(call stage,route_detail,9_route.odb,8_route_global.odb))
+$(eval $(call stage,finish,final.def,9_route.odb))
+
+# The top is laid out around the partition's views, and its GDS takes in the partition's.
+$(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail 7_cts 8_route_global \
+  9_route final,$(eval build/hj_engine/$(stage).$(if $(filter final,$(stage)),def,odb).hash: $(call block_views,hj_engine)))
+build/hj_engine/final.def.hash: build/hj_partition/final.def
+
+# Partition views for the top, one corner a session
+build/hj_partition/views.hash: build/hj_partition/9_route.odb FORCE
+	$(call stamp,$< flow/views.tcl $(call flow_shared,hj_partition) $(call sdc_files,hj_partition),$(SIGNOFF_MODE))
+
+$(view_dir)/hj_partition_%.lib: build/hj_partition/views.hash | $(LIB_STAMP)
+	$(call level_env,hj_partition) CORNER=$(corner_$*) $(LAYOUT) flow/views.tcl 2>&1 | \
+	  tee build/hj_partition/views_$*.log
+corner_slow := SS
+corner_typical := TT
+corner_fast := FF
+
+$(view_dir)/hj_partition.lef: $(view_dir)/hj_partition_slow.lib
+
+# Early views from the placed partition write over the routed ones, so the routed ones are then made again.
+.PHONY: hj_partition-abstract
+hj_partition-abstract: build/hj_partition/6_place_detail.odb | $(LIB_STAMP)
+	for corner in SS TT FF; do \
+	  $(call level_env,hj_partition) CORNER=$$corner $(LAYOUT) flow/abstract.tcl 2>&1 | \
+	    tee build/hj_partition/abstract_$$corner.log || exit 1; \
+	done
+	rm -f build/hj_partition/views.hash
+abstract: hj_partition-abstract
+
+# Targets by level and stage
+stage_results := synth:synth.v floorplan:1_floorplan.odb pdn:2_pdn.odb scan_swap:3_scan_swap.odb \
+  place_global:4_place_global.odb scan_stitch:5_scan_stitch.odb place_detail:6_place_detail.odb cts:7_cts.odb \
+  route_global:8_route_global.odb route_detail:9_route.odb finish:final.def
+$(foreach level,$(LEVELS),$(foreach pair,$(stage_results),\
+  $(eval .PHONY: $(level)-$(word 1,$(subst :, ,$(pair))))\
+  $(eval $(level)-$(word 1,$(subst :, ,$(pair))): build/$(level)/$(word 2,$(subst :, ,$(pair))))))
+$(foreach pair,$(stage_results),$(eval $(word 1,$(subst :, ,$(pair))): \
+  $(addsuffix -$(word 1,$(subst :, ,$(pair))),$(LEVELS))))
+
+.PHONY: hj_partition-views
+hj_partition-views: $(partition_views)
+views: hj_partition-views
+
+# Checks
+# Constraints on the synthesized netlist, in every mode. The top is read with the partition's laid-out view as
+# it stands, or else with one written from the partition's synthesized netlist.
+build/hj_partition/synth_ss.lib: build/hj_partition/synth.v
+	DESIGN=hj_partition NETLIST=$< VIEW=$@ LIB_DIR=$(LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_init -no_splash -exit scripts/timing_view.tcl > build/hj_partition/synth_view.log 2>&1
+
+check_view = $(if $(filter hj_engine,$(1)),$(or $(wildcard $(view_dir)/hj_partition_slow.lib),build/hj_partition/synth_ss.lib))
+check_corners = $(if $(filter build/hj_partition/synth_ss.lib,$(call check_view,$(1))),1,3)
+
+.PHONY: $(addsuffix -check-sdc,$(LEVELS))
+hj_partition-check-sdc: build/hj_partition/synth.v
+hj_engine-check-sdc: build/hj_engine/synth.v $(if $(wildcard $(view_dir)/hj_partition_slow.lib),,build/hj_partition/synth_ss.lib)
+$(addsuffix -check-sdc,$(LEVELS)): %-check-sdc: | $(LIB_STAMP)
+	for mode in $(MODES); do \
+	  DESIGN=$* NETLIST=build/$*/synth.v SIGNOFF_MODE=$$mode UNSTITCHED=1 BLOCK_LIBS="$(call check_view,$*)" \
+	  PARTITION_CORNERS=$(call check_corners,$*) \
+	  ENDPOINTS=build/$*/untimed_$$mode.txt LIB_DIR=$(LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_init -no_splash -exit scripts/check_sdc.tcl > build/$*/check_sdc_$$mode.log 2>&1; \
+	  status=$$?; tail -n 1 build/$*/check_sdc_$$mode.log; \
+	  if [ $$status -ne 0 ]; then grep -v '^Warning 1212' build/$*/check_sdc_$$mode.log | tail -n 20; exit 1; fi; \
+	done
+	@# An endpoint may stand untimed in one mode, as the streams do in shift, but not in every mode.
+	@untimed=$$(cat $(foreach mode,$(MODES),build/$*/untimed_$(mode).txt) | sort | uniq -c | \
+	  awk '$$1 == $(words $(MODES)) {print $$2}'); \
+	if [ -n "$$untimed" ]; then echo "endpoints untimed in every mode:"; echo "$$untimed" | head -n 20; exit 1; fi
+check-sdc: $(addsuffix -check-sdc,$(LEVELS))
+
+# Equivalence of a level's netlist with its RTL, in the build folder's real path
+liberty_ss = $(sort $(wildcard $(realpath $(LIB_DIR))/asap7sc7p5t_*_LVT_SS_nldm_*.lib \
+  $(realpath $(LIB_DIR))/asap7sc7p5t_*_RVT_SS_nldm_*.lib)) \
+  $(addprefix $(realpath $(PLATFORM_DIR))/lib/NLDM/,$(addsuffix .lib,fakeram_256x128 fakeram_256x64 \
+  fakeregfile_128x64 fakeregfile_64x64))
+
+.PHONY: hj_partition-equivalence hj_partition-equivalence-placed
+hj_partition-equivalence: build/hj_partition/synth.v
+	$(call equivalence,hj_partition,$<,$(call rtl_files,hj_partition),$(liberty_ss),$(realpath build)/hj_partition/equivalence,build/hj_partition/synth_stages)
+
+build/%/4_place_global.v: build/%/4_place_global.odb
+	$(call checkpoint_netlist,$<,$@) > build/$*/checkpoint_netlist.log 2>&1
+
+hj_partition-equivalence-placed: build/hj_partition/4_place_global.v
+	$(call equivalence,hj_partition,$<,$(call rtl_files,hj_partition),$(liberty_ss),$(realpath build)/hj_partition/equivalence_placed,build/hj_partition/synth_stages)
+equivalence: hj_partition-equivalence
+
+# Constraints and taps before routing: the partition placed and stitched, so that the exceptions on its scan
+# outputs have paths to match, and the synthesized top
+.PHONY: hj_partition-early hj_engine-early
+hj_partition-early: build/hj_partition/5_scan_stitch.odb
+	signoff run -j $(NUM_CORES) signoff/hj_partition.toml --early build/hj_partition/5_scan_stitch.def
+hj_engine-early: build/hj_engine/synth.v
+	signoff run -j $(NUM_CORES) signoff/hj_engine.toml --early $<
+early: hj_partition-early hj_engine-early
+
+# RTL lint of each level, with the macros' simulation models and the kit's model of its clock gate
+.PHONY: $(addsuffix -lint,$(LEVELS))
+$(addsuffix -lint,$(LEVELS)): %-lint:
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module $* scripts/lint.vlt $(call rtl_files,$*) \
+	  $(wildcard models/*.v) -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+lint: $(addsuffix -lint,$(LEVELS))
+
+check: lint check-sdc equivalence
+
+versions:
+	@$(TOOL_VERSIONS)
+
+CI_CHECKS += lint check-sdc hj_partition-equivalence hj_partition-place_global hj_partition-equivalence-placed early
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+clean:
+	rm -rf build/hj_partition build/hj_engine build/ci
