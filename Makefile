@@ -47,6 +47,7 @@ STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts rout
 
 include tools/tools.mk
 -include tools/sim.mk
+include tools/checks.mk
 
 .PHONY: all synth $(STAGES) views abstract check check-sdc equivalence early lint versions ci clean FORCE
 all: $(addsuffix -finish,$(LEVELS))
@@ -222,11 +223,24 @@ lint: $(addsuffix -lint,$(LEVELS))
 
 check: lint check-sdc equivalence
 
+# The sign-off command's function checks: the bench on the RTL and its mutants
+.PHONY: function
+function:
+	signoff run -j $(NUM_CORES) signoff/hj_engine.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Own checks on a placed level: floorplan and scan targets, and the cell and channel targets
+.PHONY: $(addsuffix -floorplan-check,$(LEVELS)) $(addsuffix -targets,$(LEVELS))
+$(addsuffix -floorplan-check,$(LEVELS)): %-floorplan-check: build/%/6_place_detail.odb
+	$(call level_env,$*) openroad -exit -no_init scripts/check_floorplan.tcl
+$(addsuffix -targets,$(LEVELS)): %-targets: build/%/6_place_detail.odb
+	scripts/check_targets.sh build/$*/6_place_detail.def
+
 versions:
 	@$(TOOL_VERSIONS)
 
-CI_CHECKS += lint check-sdc hj_partition-equivalence hj_partition-place_global hj_partition-equivalence-placed early
-ci:
+CI_CHECKS += lint check-sdc function hj_partition-equivalence hj_partition-place_global \
+  hj_partition-equivalence-placed early hj_partition-floorplan-check hj_partition-targets reset-x
+ci test:
 	scripts/run_checks.sh $(CI_CHECKS)
 
 clean:
