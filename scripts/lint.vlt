@@ -5,4 +5,4 @@ lint_off -file "models/*"
 lint_off -file "*/verilog/stdcell/*"
 lint_off -rule SPECIFYIGN -file "*/verilog/stdcell/*"
 // The shared package serves both levels, so each level leaves some of its sizes unused.
-lint_off -rule UNUSEDPARAM -file "*/rtl/hj_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/hj_pkg.sv"
