@@ -103,7 +103,7 @@ module fakeregfile_128x64 (
 
   // split PATH,ADDR,BIT,VALUE and decide whether PATH names this instance
   task parse_stuck;
-    input integer entry;
+    input [1:0] entry;
     input [8*NAME_CHARS-1:0] text;
     input [8*NAME_CHARS-1:0] instance_name;
     integer i;
@@ -139,7 +139,7 @@ module fakeregfile_128x64 (
           end else if (c == "-") begin
             negative = 1'b1;
           end else if (c >= "0" && c <= "9") begin
-            number = 10 * number + (c - "0");
+            number = 10 * number + ({24'd0, c} - 32'd48);
           end
         end
       end
@@ -154,7 +154,7 @@ module fakeregfile_128x64 (
     begin
       stuck_read = data;
       for (k = 0; k < 4; k = k + 1) begin
-        if (stuck_here[k] && (stuck_address[k] < 0 || stuck_address[k] == address) && stuck_bit[k] < BITS) begin
+        if (stuck_here[k] && (stuck_address[k] < 0 || stuck_address[k] == {{(32 - ADDRESS_BITS){1'b0}}, address}) && stuck_bit[k] < BITS) begin
           stuck_read[stuck_bit[k]] = stuck_value[k];
         end
       end

@@ -141,6 +141,9 @@ module hj_engine_tb;
   longint tap_negedge_cycle = 0;
   logic [ROW_BITS-1:0] found_rows [$];
   logic [ROW_BITS-1:0] traffic_keys [8];
+  bit burst_write [$];
+  logic [11:0] burst_address [$];
+  logic [31:0] burst_data [$];
 
   // random numbers: one generator for the test program, one for the stream drivers
   int unsigned test_random_state = 1;
@@ -242,7 +245,7 @@ module hj_engine_tb;
     cycle++;
     reset_low = !(rst_n && por_n);
     source_handshake = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
-    result_handshake = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+    result_handshake = checks_on && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
 
     // edge n is the first edge that sees the reset low, edge m the first that sees it high
     if (reset_low) begin
@@ -289,7 +292,7 @@ module hj_engine_tb;
       end
     end
 
-    // BIST closes admission; when it opens again the tables are empty
+    // BIST closes admission, and the tables are empty when it opens again
     if (bist_requested && !bist_closed && s_axis_tready !== 1'b1) begin
       bist_closed = 1'b1;
       bist_close_cycle = cycle;
@@ -337,8 +340,8 @@ module hj_engine_tb;
       model.functional_reset();
     end
 
-    // sink
-    if (sink_stop_after >= 0 && results_taken >= sink_stop_after) begin
+    // sink, which takes nothing before power-on has finished
+    if (!checks_on || (sink_stop_after >= 0 && results_taken >= sink_stop_after)) begin
       m_axis_tready <= 1'b0;
     end else begin
       m_axis_tready <= (stream_random() % 1000) < sink_ready_permille;
@@ -455,6 +458,60 @@ module hj_engine_tb;
     if (found_rows.size() < count) begin
       fail($sformatf("bench: found only %0d keys for bucket %0d", found_rows.size(), target));
     end
+  endfunction
+
+  // A column 1 value whose key hashes differently from the all-zero column 1 in exactly the
+  // bits of change, found by elimination over GF(2). CRC differences are linear in the key.
+  function automatic logic [31:0] column1_for_hash_change(logic [25:0] change);
+    logic [25:0] basis [$];
+    logic [31:0] combination [$];
+    int pivot [$];
+    logic [25:0] effect;
+    logic [31:0] chosen;
+    logic [31:0] zero_hash;
+    logic [31:0] bit_hash;
+    logic [25:0] target;
+    logic [31:0] solution;
+    zero_hash = model.crc32c_key('0);
+    solution = '0;
+    for (int j = 0; j < 32; j++) begin
+      bit_hash = model.crc32c_key(128'h1 << (32 + j));
+      effect = bit_hash[25:0] ^ zero_hash[25:0];
+      chosen = 32'h1 << j;
+      foreach (basis[i]) begin
+        if (effect[pivot[i]]) begin
+          effect ^= basis[i];
+          chosen ^= combination[i];
+        end
+      end
+      if (effect == '0) begin
+        if (change == '0 && solution == '0) begin
+          solution = chosen;
+        end
+      end else begin
+        for (int b = 0; b < 26; b++) begin
+          if (effect[b]) begin
+            pivot.push_back(b);
+            break;
+          end
+        end
+        basis.push_back(effect);
+        combination.push_back(chosen);
+      end
+    end
+    if (change == '0) begin
+      check(solution != '0, "bench: no column 1 value leaves the hash unchanged");
+      return solution;
+    end
+    target = change;
+    foreach (basis[i]) begin
+      if (target[pivot[i]]) begin
+        target ^= basis[i];
+        solution ^= combination[i];
+      end
+    end
+    check(target == '0, $sformatf("bench: no column 1 value changes the hash by %h", change));
+    return solution;
   endfunction
 
   // configuration words
@@ -588,6 +645,41 @@ module hj_engine_tb;
     check(data === expected, $sformatf("%s (%03h) reads %h, expected %h", name, address, data, expected));
   endtask
 
+  // back-to-back transfers, each setup phase following the previous transfer's last edge
+  task automatic apb_burst();
+    int waits;
+    @(posedge pclk);
+    foreach (burst_address[i]) begin
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= burst_write[i];
+      paddr <= burst_address[i];
+      pwdata <= burst_data[i];
+      @(posedge pclk);
+      penable <= 1'b1;
+      waits = 0;
+      do begin
+        @(posedge pclk);
+        waits++;
+      end while (pready !== 1'b1 && waits < 1000);
+      check(pready === 1'b1, $sformatf("burst transfer %0d to %03h got no pready", i, burst_address[i]));
+      if (burst_write[i]) begin
+        check(pslverr === !hj_ref_model::register_writable(burst_address[i]),
+              $sformatf("burst write to %03h: pslverr %b", burst_address[i], pslverr));
+        if (pslverr === 1'b0) begin
+          model.write_register(burst_address[i], burst_data[i]);
+        end
+      end else begin
+        check(pslverr === !hj_ref_model::register_exists(burst_address[i]),
+              $sformatf("burst read of %03h: pslverr %b", burst_address[i], pslverr));
+        check(pslverr === 1'b1 || prdata === model.register_value(burst_address[i]),
+              $sformatf("burst read of %03h returned %h, expected %h", burst_address[i], prdata, model.register_value(burst_address[i])));
+      end
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+  endtask
+
   task automatic configure(logic [31:0] column0, logic [31:0] column1, logic [31:0] column2, logic [31:0] column3,
                            logic [31:0] residual, logic [31:0] payload);
     apb_write(ADDR_COL0, column0);
@@ -661,7 +753,7 @@ module hj_engine_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // a DR scan from Run-Test/Idle back to it; update_cycle is the falling edge in Update-DR
+  // a DR scan from Run-Test/Idle back to it, with update_cycle at the falling edge in Update-DR
   task automatic tap_shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out,
                               output longint update_cycle);
     logic unused;
@@ -1003,6 +1095,8 @@ module hj_engine_tb;
   task automatic test_full_buckets();
     logic [ROW_BITS-1:0] row;
     logic [31:0] dropped_before;
+    logic [31:0] matches_before;
+    logic [31:0] value;
 
     for (int variant = 0; variant < 3; variant++) begin
       begin_group($sformatf("full bucket, layout %0d", variant));
@@ -1038,6 +1132,28 @@ module hj_engine_tb;
       apb_expect(ADDR_BUILDS, model.build_count, "BUILDS");
       end_group();
     end
+
+    // The key compare alone cannot tell such rows apart, because the probe leaves column 1 out.
+    begin_group("tag compare after a configuration change");
+    wait_idle();
+    configure(column_word(1'b1, 4, 0), column_word(1'b1, 4, 4), '0, '0, residual_word(0, OP_NONE), 32'd8);
+    clear_table();
+    matches_before = model.match_count;
+    found_rows.delete();
+    for (int k = 0; k <= 16; k++) begin
+      value = column1_for_hash_change(k < 16 ? 26'h1 << (10 + k) : '0);
+      row = with_column(with_column(random_row(), 0, test_random()), 1, value);
+      found_rows.push_back(row);
+      send(row, 1'b0);
+    end
+    wait_idle();
+    apb_write(ADDR_COL0 + 4, column_word(1'b0, 4, 4));
+    foreach (found_rows[i]) begin
+      send(copy_key(random_row(), found_rows[i]), 1'b1);
+    end
+    wait_idle();
+    check(model.match_count - matches_before == 1, $sformatf("bench: model found %0d matches, expected only the equal tag", model.match_count - matches_before));
+    end_group();
 
     begin_group("build and probe order in one bucket");
     clear_table();
@@ -1172,6 +1288,18 @@ module hj_engine_tb;
     apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
     check_config("after writes to unmapped and read-only addresses");
     check_counters("after writes to read-only counters");
+    end_group();
+
+    begin_group("back-to-back transfers");
+    burst_write = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    burst_address = '{ADDR_COL0, ADDR_COL0, ADDR_COL0 + 4, ADDR_COL0 + 4, ADDR_ID, ADDR_PAYLOAD, ADDR_PAYLOAD, 12'h030,
+                      ADDR_RESIDUAL, ADDR_ID, ADDR_COL0, ADDR_RESIDUAL, ADDR_RESIDUAL};
+    burst_data.delete();
+    foreach (burst_address[i]) begin
+      burst_data.push_back(test_random());
+    end
+    apb_burst();
+    check_config("after back-to-back transfers");
     end_group();
 
     begin_group("counters after traffic");
@@ -1407,7 +1535,7 @@ module hj_engine_tb;
     apb_expect(ADDR_COL0 + 4, '0, "COL1 after rst_n");
     end_group();
 
-    // a 15 ns pulse inside an open write; the write either acts before the reset or not at all
+    // A 15 ns pulse inside an open write. The write may act or fail, but an error must mean no action.
     begin_group("rst_n pulse in an open APB write");
     fork
       apb_access(1'b1, ADDR_COL0 + 8, 32'h0000_0305, read_data, error, completed);
@@ -1430,6 +1558,33 @@ module hj_engine_tb;
     model.write_register(ADDR_COL0 + 8, read_data);
     apb_write(ADDR_COL0 + 8, 32'h0000_0A03);
     apb_expect(ADDR_COL0 + 8, 32'h0000_0A03, "COL2 written after the pulse");
+    end_group();
+
+    // A clear that reported an error must not act after the reset, so builds taken at once survive.
+    begin_group("rst_n pulse in an open CLEAR_TABLE write");
+    use_stream(0, 1000);
+    fork
+      apb_access(1'b1, ADDR_CONTROL, 32'h1, read_data, error, completed);
+      begin
+        wait_access_phase();
+        rst_n = 1'b0;
+        repeat (3) begin
+          send(random_row(), 1'b0);
+        end
+        #15.0;
+        rst_n = 1'b1;
+      end
+    join
+    check(completed, "CLEAR_TABLE write with an rst_n pulse did not complete");
+    $display("CLEAR_TABLE write with an rst_n pulse completed with pslverr %b", error);
+    wait_idle();
+    if (error === 1'b1) begin
+      send(random_row(), 1'b1);
+      wait_idle();
+      check(model.result_count > 0, "bench: no build of the all-zero key was expected");
+    end else begin
+      clear_table();
+    end
     end_group();
 
     // presetn alone, with an access open and rows flowing
@@ -1526,7 +1681,10 @@ module hj_engine_tb;
     logic [ROW_BITS-1:0] triple;
     logic [ROW_BITS-1:0] late;
     logic [32:0] status;
+    logic [63:0] dr_data;
     longint update_cycle;
+    longint second_update;
+    longint low_before;
     longint taken;
     longint cycles;
 
@@ -1538,7 +1696,10 @@ module hj_engine_tb;
       @(posedge clk);
     end
     check(bist_closed, "s_axis_tready did not fall after the BIST command");
-    apb_expect(ADDR_STATUS, 32'h2, "STATUS during BIST");
+
+    // BUSY may show the flush that starts the run, so only the BIST bit is checked here
+    apb_read(ADDR_STATUS, status[31:0]);
+    check(status[31:1] === 31'h1, $sformatf("STATUS during BIST reads %h, expected BIST set", status[31:0]));
     while (!bist_reopened && cycle - update_cycle < 25000) begin
       @(posedge clk);
     end
@@ -1551,6 +1712,87 @@ module hj_engine_tb;
     apb_expect(ADDR_STATUS, 32'h0, "STATUS after BIST");
     start_traffic(100);
     wait_idle();
+    end_group();
+
+    // builds still in the pipeline when admission closes must not survive the run
+    begin_group("BIST with builds streaming");
+    use_stream(0, 1000);
+    found_rows.delete();
+    for (int i = 0; i < 900; i++) begin
+      found_rows.push_back(random_row());
+      send(found_rows[i], 1'b0);
+    end
+    wait_cycles(50);
+    start_bist(update_cycle);
+    while (!bist_closed && cycle - update_cycle < 200) begin
+      @(posedge clk);
+    end
+    check(bist_closed && source_queue.size() > 0, "builds were not streaming when admission closed for BIST");
+    while (!bist_reopened && cycle - update_cycle < 25000) begin
+      @(posedge clk);
+    end
+    check(bist_reopened, "s_axis_tready did not rise after BIST");
+    wait_idle();
+    foreach (found_rows[i]) begin
+      send(copy_key(random_row(), found_rows[i]), 1'b1);
+    end
+    wait_idle();
+    read_mbist_status(status);
+    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    end_group();
+
+    // a second command during a run starts nothing
+    begin_group("BIST command during a run");
+    start_bist(update_cycle);
+    while (!bist_closed && cycle - update_cycle < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+    tap_shift_dr(1, 64'h1, dr_data, second_update);
+    check(!bist_reopened, "BIST finished before the second command was given");
+    while (!bist_reopened && cycle - update_cycle < 25000) begin
+      @(posedge clk);
+    end
+    check(bist_reopened && bist_reopen_cycle - update_cycle < cycles + 200,
+          $sformatf("a run with a second command took %0d cycles, a single run %0d", bist_reopen_cycle - update_cycle, cycles));
+    low_before = tready_low_cycles;
+    wait_cycles(4000);
+    check(tready_low_cycles == low_before, "a second run started after the command given during a run");
+    read_mbist_status(status);
+    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    end_group();
+
+    // rst_n empties the owed rows that BIST waits for, and the run goes on
+    begin_group("BIST waiting on a stalled consumer, released by rst_n");
+    build_keys();
+    use_stream(0, 0);
+    for (int k = 0; k < 4; k++) begin
+      send(copy_key(random_row(), traffic_keys[k]), 1'b1);
+    end
+    while (m_axis_tvalid !== 1'b1 && cycle - last_accept_cycle < 200) begin
+      @(posedge clk);
+    end
+    start_bist(update_cycle);
+    while (!bist_closed && cycle - update_cycle < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(3000);
+    check(!bist_reopened && m_axis_tvalid === 1'b1, "BIST did not wait for the rows owed to the stalled consumer");
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    use_stream(0, 1000);
+    while (!bist_reopened && cycle - update_cycle < 30000) begin
+      @(posedge clk);
+    end
+    check(bist_reopened, "BIST did not finish after rst_n emptied the queue");
+    check(bist_reopen_cycle - core_release_cycle >= 2560,
+          $sformatf("s_axis_tready rose %0d cycles after rst_n, before a BIST run could finish", bist_reopen_cycle - core_release_cycle));
+    wait_bist_done(status);
+    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    check_config("after rst_n during BIST");
+    check_counters("after rst_n during BIST");
     end_group();
 
     // the second of three rows is on m_axis with tready low when BIST is requested
@@ -1646,6 +1888,7 @@ module hj_engine_tb;
           $sformatf("MBIST_STATUS reads %h, expected %h (fail %b, count %0d, macro %0d, address %0d, bit %0d)",
                     status, expected, expected[2], expected[11:4], expected[17:12], expected[25:18], expected[32:26]));
     check(expected[2] === 1'b1, "bench: no stuck bit matched a macro");
+    check(!saturate || expected[3] === 1'b1, $sformatf("bench: the stuck bits give only %0d failing reads, too few to saturate", expected[11:4]));
     end_group();
 
     begin_group("failure record across resets");

@@ -437,7 +437,7 @@ package hj_ref_model_pkg;
     // Reads come at D + 2i, 3D + 2i, 5D + 2i, 7D + 2i and 9D + i of a macro of depth D,
     // so every engine reads address i of equal-depth macros in the same cycle.
     function void predict();
-      longint first_time;
+      int first_time;
       fail = 1'b0;
       saturated = 1'b0;
       count = 0;
@@ -455,9 +455,9 @@ package hj_ref_model_pkg;
           for (int i = 0; i < depth; i++) begin
             int address;
             int bit_index;
-            longint time_index;
+            int time_index;
             address = (element == 3 || element == 4) ? depth - 1 - i : i;
-            time_index = longint'((element == 5) ? 9 * depth + i : (2 * element - 1) * depth + 2 * i);
+            time_index = (element == 5) ? 9 * depth + i : (2 * element - 1) * depth + 2 * i;
             bit_index = failing_bit(macro, address, background);
             if (bit_index >= 0) begin
               if (count < 255) begin
