@@ -131,7 +131,7 @@ Valid bits are 256 x 4 flops in each partition, so a clear takes one cycle.
 Slots per bucket
 ~~~~~~~~~~~~~~~~
 
-``SLOTS`` sits in ``hj_pkg`` and may be 2 to 4. Only 4 gives the 40 macros of the plan. The cell counts of the first synthesis and the choice are recorded under "Sizes and margins".
+``SLOTS`` sits in ``hj_pkg`` and may be 2 to 4. The first synthesis at SS with ``SLOTS`` = 4 gave 11,040 cells for a partition, its 8 macros included, and 19,857 cells for the top with the partitions as black boxes (20,082 with the partition's timing view). The targets are 22,000 placed instances a partition and 16,000 at the top with its 40 macros. Fewer slots only move the partition further below its target, so ``SLOTS`` stays at 4, which also gives the planned 40 macros and 4,096 rows. The top is 25% over its target, mostly the 16-record return buffer (3,703 cells behind its clock gates) and the crossbar (2,245 cells), which the function needs. After placement, with taps and repair buffers, a partition has 14,485 instances and the top 31,487, or about 89,400 for the whole engine (run ``place-1`` in runs/).
 
 Clocks, resets and modes
 ------------------------

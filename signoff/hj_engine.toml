@@ -46,6 +46,11 @@ lef = "build/hj_partition/views/hj_partition.lef"
 gds = "build/hj_partition/final.gds"
 lib = { slow = "build/hj_partition/views/hj_partition_slow.lib", fast = "build/hj_partition/views/hj_partition_fast.lib", typical = "build/hj_partition/views/hj_partition_typical.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and pclk flops"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -54,6 +54,20 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# The partition is tested where it stands, in the top's bench, which also needs the top's macros.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan chain, clocked by the launching clock"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,65 @@
+# Bourree-HJ
+
+Bourree-HJ is a multi-column hash-join engine for a database accelerator, implemented in ASAP7 at 1.0 GHz. Rows of 256 bits arrive on an AXI4-Stream as build or probe rows. A key-assembly crossbar gathers up to four key columns into a 128-bit key, CRC-32C picks one of four table partitions and a bucket, and every build row that a probe matches leaves as a joined 256-bit row on a second stream. The top `hj_engine` holds the datapath, the probe staging and result queue memories, the APB registers, the IEEE 1149.1 TAP and the BIST controller. The partition `hj_partition` is hardened once and placed four times, each with 256 buckets of four slots in eight SRAM macros. The design has full scan with clock gating and March C- BIST on all 40 macros.
+
+![placed partition](runs/hj_partition_placed.png)
+
+## Targets and results
+
+Figures name the run that made them; runs/ has the table and a record of each run. Placement figures use ideal clocks and the macros' typical-only views, so they are estimates.
+
+| target | limit | hj_partition | hj_engine | run |
+|---|---|---|---|---|
+| build rate | 1000 per mille | 1000 (bench on the RTL) | | signoff bench, 3ed48bc |
+| probe rate, at most one match a probe | 1000 per mille | 1000 | | signoff bench, 3ed48bc |
+| probe latency | 18 cycles at most | 17 | | signoff bench, 3ed48bc |
+| BIST run | 20,000 cycles at most | 2,599 | | signoff bench, 3ed48bc |
+| mutants caught | 85% of 30, 70% of 20 in control | passed, 5 survivors listed | | signoff mutants, 3ed48bc |
+| placed setup slack at SS | -50 ps or better | +82.3 ps, TNS 0 | +79.8 ps, TNS 0 | place-1 |
+| routed setup slack, every mode at SS | 0 or better | +55.7 ps (capture) | not routed | signoff-partition-1 |
+| routed hold slack at FF | 0 or better | +9.4 ps | not routed | signoff-partition-1 |
+| clock skew | 100 ps through the hierarchy | 18 ps inside the partition | not measured | signoff-partition-1 |
+| partition utilization | 53% | 53.5% placed, 53.8% routed | | place-1, signoff-partition-1 |
+| channels between partitions | 12 um at most | | 10.8 um | place-1 |
+| SLVT share | 25% of cells at most | 0% | 0% | place-1 |
+| hold-buffer area | under 10% of cell area | 0.02% placed | 0% placed | place-1 |
+| scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, longest hop 34.8 um | place-1 |
+| static IR drop | 0.5% partition, 2.5% top | not measured | not measured | |
+| DRC and LVS | no error beyond a stock block's | LVS passes, DRC 31 markers of V1.S.3 | not routed | signoff-partition-1 |
+
+## Status
+
+The design is not signed off. What stands:
+
+- The RTL, the reference model and the self-checking bench are complete, and every bench run passes on the RTL.
+- Both levels are placed at full size on the designed floorplan and meet the placed timing target at SS.
+- The partition is routed with clock tree, GDS and a first whole sign-off run (runs/signoff/hj_partition-1.log). It failed on the bench-driven checks, which lacked the top's macro models in the partition's configuration (fixed since), on latches not listed, on DRC rule V1.S.3 (31 markers), on ports without a buffer, and on the missing record row.
+- Open: the top's clock tree, routing and GDS, a whole sign-off run of the top, flat timing and skew across the hierarchy, the IR drop check at the design point, coverage in CI, gate-level BIST runs, and RTL freeze. Each miss is listed in signoff/pending.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `hj_pkg.sv` holds the sizes |
+| `models/` | simulation models of the four macros, with stuck-bit injection for BIST tests |
+| `tb/` | the self-checking testbench and its reference model |
+| `constraints/` | SDC for both levels, by mode (func, shift, capture, bist) |
+| `flow/` | layout scripts, one per stage, with the settings of each level |
+| `scripts/` | the project's own checks and CI helpers |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configurations, the specification's locked limits, and the pending list |
+| `designs/` | the design description of each level read by the sign-off command |
+| `doc/` | specification, interface, design review |
+| `runs/` | the run table, run records, placed pictures and report excerpts |
+
+## Building
+
+The tools needed are those installed on the project's machines: the four tools named in tools/README.rst, OpenROAD (pictures), Verilator and the `signoff` command, which is the project's sign-off. `build/` holds every generated file and is never committed.
+
+```
+make test                      # what CI runs: the checks listed below
+make hj_partition-place_detail # one level up to a stage
+make hj_engine-place_detail    # the top, with the partition's views
+```
+
+`make test` runs the sign-off command's lock, design, bench and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of that netlist against the RTL, `signoff run --early` on both levels and the floorplan check. It closes with a line `N passed, N failed`.
