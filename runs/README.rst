@@ -27,26 +27,34 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - not run
      - not recorded
    * - place-1
-     - @PLACE_COMMIT@
+     - a8f0c06
      - hj_partition
      - detailed placement
-     - @P_WNS@
-     - @P_TNS@
+     - +82.3
+     - 0
      - not run
      - not run
      - not run
-     - @P_AREA@
+     - 1,701
    * - place-1
-     - @PLACE_COMMIT@
+     - a8f0c06
      - hj_engine
      - detailed placement
-     - @T_WNS@
-     - @T_TNS@
+     - +79.8
+     - 0
      - not run
      - not run
      - not run
-     - @T_AREA@
+     - not recorded
+   * - signoff-partition-1
+     - b496794 (the clock tree and routing stages land after it)
+     - hj_partition
+     - GDS, whole sign-off
+     - +55.7
+     - 0
+     - +9.4
+     - 0
+     - 31
+     - 1,752
 
-Records of the runs are in this folder: `place-1.rst`_ for the first placement of both levels.
-
-.. _place-1.rst: place-1.rst
+Each run has a record in this folder: place-1.rst and signoff-partition-1.rst.
