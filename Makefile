@@ -223,10 +223,10 @@ lint: $(addsuffix -lint,$(LEVELS))
 
 check: lint check-sdc equivalence
 
-# The sign-off command's function checks: the bench on the RTL and its mutants
+# The sign-off command's function checks: the bench on the RTL, its coverage and its mutants
 .PHONY: function
 function:
-	signoff run -j $(NUM_CORES) signoff/hj_engine.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run -j $(NUM_CORES) signoff/hj_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Own checks on a placed level: floorplan and scan targets, and the cell and channel targets
 .PHONY: $(addsuffix -floorplan-check,$(LEVELS)) $(addsuffix -targets,$(LEVELS))
