@@ -1248,6 +1248,7 @@ module hj_engine_tb;
     logic [ROW_BITS-1:0] stalled_key;
     logic [ROW_BITS-1:0] fresh_key;
     longint accepted;
+    longint low_before;
 
     begin_group("registers after reset");
     apb_expect(ADDR_ID, ID_VALUE, "ID");
@@ -1357,6 +1358,15 @@ module hj_engine_tb;
     use_stream(0, 1000);
     wait_idle();
     apb_expect(ADDR_STATUS, 32'h0, "STATUS when idle");
+    end_group();
+
+    // nothing else closes admission here, so the clear's slot is the only low cycle
+    begin_group("CLEAR_TABLE on an idle engine");
+    low_before = tready_low_cycles;
+    clear_table();
+    wait_cycles(20);
+    check(tready_low_cycles - low_before <= 1,
+          $sformatf("s_axis_tready was low for %0d cycles around one table clear", tready_low_cycles - low_before));
     end_group();
 
     // rows accepted before the clear use the old table, rows offered after pready the empty one
@@ -1741,6 +1751,29 @@ module hj_engine_tb;
     check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
     end_group();
 
+    // Probes are spaced so that the result queue stands empty while later probes are still on their way to it.
+    begin_group("BIST with sparse probes streaming");
+    build_keys();
+    use_stream(800, 1000);
+    for (int i = 0; i < 800; i++) begin
+      send(copy_key(random_row(), traffic_keys[random_below(8)]), 1'b1);
+    end
+    wait_cycles(50);
+    start_bist(update_cycle);
+    while (!bist_closed && cycle - update_cycle < 200) begin
+      @(posedge clk);
+    end
+    check(bist_closed && source_queue.size() > 0, "probes were not streaming when admission closed for BIST");
+    while (!bist_reopened && cycle - update_cycle < 25000) begin
+      @(posedge clk);
+    end
+    check(bist_reopened, "s_axis_tready did not rise after BIST");
+    use_stream(0, 1000);
+    wait_idle();
+    read_mbist_status(status);
+    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    end_group();
+
     // a second command during a run starts nothing
     begin_group("BIST command during a run");
     start_bist(update_cycle);
@@ -1917,13 +1950,16 @@ module hj_engine_tb;
   task automatic test_tap_toggle();
     logic [63:0] data;
     logic [32:0] status;
+    logic [32:0] expected;
     longint update_cycle;
     longint low_before;
 
     begin_group("one BIST command");
+    expected = march.status_word();
     start_bist(update_cycle);
     wait_bist_done(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    check(status === expected, $sformatf("MBIST_STATUS reads %h, expected %h (macro %0d, address %0d, bit %0d)",
+                                         status, expected, expected[17:12], expected[25:18], expected[32:26]));
     standard_config();
     build_keys();
     end_group();
