@@ -235,6 +235,19 @@ $(addsuffix -floorplan-check,$(LEVELS)): %-floorplan-check: build/%/6_place_deta
 $(addsuffix -targets,$(LEVELS)): %-targets: build/%/6_place_detail.odb
 	scripts/check_targets.sh build/$*/6_place_detail.def
 
+# Flat timing of the routed top with its partitions, every mode at SS and FF, with the clk skew across both levels
+.PHONY: flat-timing
+flat-timing: build/hj_engine/9_route.odb build/hj_partition/9_route.odb | $(LIB_STAMP)
+	@failed=0; \
+	for mode in $(MODES); do for corner in SS FF; do \
+	  SIGNOFF_MODE=$$mode CORNER=$$corner LIB_DIR=$(LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TOP_NETLIST=build/hj_engine/9_route.v TOP_SPEF=build/hj_engine/9_route.spef \
+	  PARTITION_NETLIST=build/hj_partition/9_route.v PARTITION_SPEF=build/hj_partition/9_route.spef \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/hj_engine/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^flat ' build/hj_engine/flat_$${mode}_$$corner.log || { echo "flat $$mode $$corner: FAIL, no result"; failed=1; }; \
+	done; done; \
+	exit $$failed
+
 versions:
 	@$(TOOL_VERSIONS)
 

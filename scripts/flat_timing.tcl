@@ -1,0 +1,73 @@
+# Flat timing of hj_engine with its four partitions, one mode and one corner a session
+# Environment: SIGNOFF_MODE, CORNER (SS or FF), LIB_DIR, PLATFORM_DIR, TOP_NETLIST, TOP_SPEF, PARTITION_NETLIST,
+# PARTITION_SPEF. Fails on negative setup or hold slack, or on clk skew over SKEW_LIMIT_PS (default 100).
+
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(CORNER)
+set lib_dir $::env(LIB_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 100.0}]
+
+# Libraries of the corner
+set libs [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_*_${corner}_nldm_*.lib]]
+if {![llength $libs]} {
+  puts "flat timing: FAIL, no $corner libraries in $lib_dir"
+  exit 1
+}
+foreach file $libs {
+  read_liberty $file
+}
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+foreach macro $macros {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+
+# Both levels' netlists, linked at the top
+read_verilog $::env(PARTITION_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design hj_engine
+
+read_spef $::env(TOP_SPEF)
+foreach partition {u_part0 u_part1 u_part2 u_part3} {
+  read_spef -path $partition $::env(PARTITION_SPEF)
+}
+
+read_sdc constraints/hj_engine.sdc
+set_propagated_clock [all_clocks]
+
+# The partitions' macros carry the same derate for a typical-only view as the top's.
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# Slack
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set hold_tns [sta::total_negative_slack_cmd min]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Spread of clk arrival over every flop clocked by clk, through both levels
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+if {![llength $arrivals]} {
+  puts "flat timing: FAIL, no clk register found"
+  exit 1
+}
+set arrivals [lsort -real $arrivals]
+set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+
+set failed 0
+if {$setup_wns < 0 || $hold_wns < 0 || $skew > $skew_limit} {
+  set failed 1
+}
+puts [format "flat %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), clk skew %.1f ps over %d flops: %s" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $skew [llength $arrivals] [expr {$failed ? "FAIL" : "pass"}]]
+exit $failed
