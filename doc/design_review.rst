@@ -41,7 +41,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Chains stitched from the north edge run from pclk flops into clk flops, and in shift every such hop fails hold at FF.
      - A lockup latch clocked by the launching clock on every clk and pclk crossing of a chain.
-     - scan stitching (flow/scan_stitch.tcl) and the chain check; the shift simulation and shift-mode hold at FF follow with routing
+     - scan stitching with lockup latches (flow/scan_stitch.tcl), the floorplan check's chain rules, the scan shift simulation through all 40 chains (``make scan-shift``), and shift-mode hold at FF in the partition's sign-off run (signoff-partition-1); the top's shift-mode hold waits for its routing
    * - R7
      - minor
      - Macros 8 and 12 fail at address 17 in one cycle, and only one failing read is counted.
@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - ``u_part1``'s 463 nets crossing the 12 um channel sideways would use about 80% of its tracks.
      - Part of ``u_part1``'s buses come down over ``u_part0`` on M7.
-     - global route of the top with the channel's overflow map; not run yet
+     - global route of the top with the channel's overflow map in runs/ (route-global-top-1); it shows 2,544 overflows, so the buses are not yet steered onto M7
    * - C1
      - serious
      - The consumer fills the 64-entry result queue. Rows owed are zero, so a probe is accepted, matches four slots and its rows have no room. The return buffer condition also left out the probe being accepted.

@@ -56,5 +56,15 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 0
      - 31
      - 1,752
+   * - route-global-top-1
+     - 9700a27 (the clock tree and routing stages land after it)
+     - hj_engine
+     - global route
+     - -142.8
+     - -2,136.9
+     - -25.6 (FF)
+     - 2,544
+     - not run
+     - not recorded
 
-Each run has a record in this folder: place-1.rst and signoff-partition-1.rst.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst and route-global-top-1.rst.
