@@ -1,0 +1,220 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir timing.tcl]
+
+load_checkpoint 6_place_detail
+read_corner_libraries
+read_tree_constraints
+set_repair_cells
+
+set report $build_dir/7_cts.rpt
+file delete $report
+set block [ord::get_db_block]
+
+proc is_buffer {master} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+}
+
+proc signal_mterm {master direction} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+      return $mterm
+    }
+  }
+  error "[$master getName] has no $direction pin"
+}
+
+# Memory clock pins off the tree
+# Memory clock pins are taken off before the tree and hung on the register tree after it, so that each
+# memory is clocked with the flops around it rather than on a branch of its own. Hardened partitions stay
+# on: their views give the insertion delay that the tree balances against.
+set memory_clock_pins {}
+foreach inst [block_macros] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && [get_property $pin is_clock]} {
+      lappend memory_clock_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
+
+# Tree
+# The core clock may skew 100 ps across both levels: each tree gets a bound well inside it, routing's share
+# included. Sign-off allows 60 ps of clock slew at the typical corner, and the tree aims at 50 at SS.
+set max_skew [expr {$design eq "hj_partition" ? 30 : 40}]
+clock_tree_synthesis -max_skew $max_skew -max_slew 50
+tee -file $report -append {report_cts}
+
+# Clocks with only a few registers can be left without a tree. Each gets one buffer at its port.
+foreach clock [all_clocks] {
+  set port [lindex [get_property $clock sources] 0]
+  set net [$block findNet [get_full_name $port]]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    puts "[get_name $clock] has no tree: one buffer at its port"
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name [get_name $clock]_root \
+      -net_name [get_name $clock]_root
+  }
+}
+
+# Leaf buffers of the tree: buffers that drive register clock pins (CLK in this library). A memory is hung
+# below the net it was taken off, which is the clock's own net or a clock gate's output.
+proc source_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer [$driver getMaster]]} {
+      return $net
+    }
+    set net [[$driver findITerm [[signal_mterm [$driver getMaster] INPUT] getName]] getNet]
+  }
+  return $net
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![is_buffer [$inst getMaster]]} {
+    continue
+  }
+  set net [[$inst findITerm [[signal_mterm [$inst getMaster] OUTPUT] getName]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![is_buffer [[$iterm getInst] getMaster]]} {
+      dict set leaf_buffers [$inst getName] $inst
+      break
+    }
+  }
+}
+set leaves_of {}
+dict for {name inst} $leaf_buffers {
+  set input [$inst findITerm [[signal_mterm [$inst getMaster] INPUT] getName]]
+  dict lappend leaves_of [[source_net [$input getNet]] getName] $inst
+}
+puts "leaf buffers: [dict size $leaf_buffers], under [dict size $leaves_of] source nets"
+
+# Memory clock pins on the register tree
+# Each pin gets a copy of the nearest leaf buffer below its own net, fed from that buffer's input, so that the
+# memory is clocked at the flops' latency.
+set index 0
+foreach entry $memory_clock_pins {
+  lassign $entry iterm root_net
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set nearest_distance 1e12
+  if {![dict exists $leaves_of [$root_net getName]]} {
+    error "no leaf buffer of the tree below [$root_net getName] for [[$iterm getInst] getName]"
+  }
+  foreach leaf [dict get $leaves_of [$root_net getName]] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set master [$nearest getMaster]
+  set parent [[$nearest findITerm [[signal_mterm $master INPUT] getName]] getNet]
+  set name memory_clock_$index
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm [[signal_mterm $master INPUT] getName]] connect $parent
+  [$buffer findITerm [[signal_mterm $master OUTPUT] getName]] connect $net
+  $iterm connect $net
+  set macro_box [[$iterm getInst] getBBox]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - [$master getWidth]}]
+  } else {
+    set x [$macro_box xMax]
+  }
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+check_placement
+
+# Constraints again, now with the tree's latencies
+set ::clock_tree_built 1
+read_tree_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Memory clock buffers sized to the flops' latency
+# Each buffer takes the size whose arrival at the memory, midway between early and late at SS, comes
+# nearest the flops' mean.
+proc rise_arrival {pin corner} {
+  tee -variable text -quiet [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival of clk at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set target [mean_clock_arrival clk SS]
+set sizes {BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set file [open $report a]
+puts $file "\nMemory clock pins against the flops' mean arrival at SS ([format %.1f $target] ps)"
+foreach entry $memory_clock_pins {
+  set iterm [lindex $entry 0]
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set pin [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  set best ""
+  set best_gap 1e9
+  foreach size $sizes {
+    $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+    estimate_parasitics -placement
+    set gap [expr {abs([rise_arrival $pin SS] - $target)}]
+    if {$gap < $best_gap} {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_R]
+  puts $file [format "  %-40s %-8s %6.1f ps off" [get_full_name $pin] $best $best_gap]
+}
+close $file
+detailed_placement
+read_shift_constraints
+estimate_parasitics -placement
+report_corners $report "After the tree"
+
+# Repairs at both corners, in both modes
+repair_design
+repair_timing -setup
+# Delay cells serve hold repair alone: as buffers on late paths they are slow.
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use {HB*}
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_corners $report "After repair"
+tee -file $report -append -quiet {report_design_area}
+
+report_hold_area $report
+
+save_checkpoint 7_cts 1
