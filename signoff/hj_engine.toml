@@ -26,19 +26,19 @@ sdc = ["constraints/hj_engine.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["models/fakeram_256x128.v", "models/hj_macro_model.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
+model = ["models/fakeram_256x64.v", "models/hj_macro_model.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
+model = ["models/fakeregfile_128x64.v", "models/hj_macro_model.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
+model = ["models/fakeregfile_64x64.v", "models/hj_macro_model.v"]
 
 [[macro]]
 name = "hj_partition"

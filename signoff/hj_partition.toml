@@ -48,20 +48,20 @@ load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["models/fakeram_256x128.v", "models/hj_macro_model.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
+model = ["models/fakeram_256x64.v", "models/hj_macro_model.v"]
 
 # The partition is tested where it stands, in the top's bench, which also needs the top's macros.
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
+model = ["models/fakeregfile_128x64.v", "models/hj_macro_model.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
+model = ["models/fakeregfile_64x64.v", "models/hj_macro_model.v"]
 
 [[allow]]
 what = "latch"
