@@ -226,7 +226,7 @@ Registers are 32 bits wide and word aligned, and unused bits read as zero. Confi
    * - ``0x008``
      - ``STATUS``
      - RO
-     - bit 0 ``BUSY`` (rows in flight or results queued), bit 1 ``BIST`` (a BIST run requested or running)
+     - bit 0 ``BUSY`` (rows or a clear in flight, or results queued; also 1 during the flush ahead of a BIST run, which sends a clear down the pipeline), bit 1 ``BIST`` (a BIST run requested or running)
    * - ``0x010 + 4n``
      - ``COLn`` (n = 0 to 3)
      - RW
