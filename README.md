@@ -24,17 +24,20 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | SLVT share | 25% of cells at most | 0% | 0% | place-1 |
 | hold-buffer area | under 10% of cell area | 0.02% placed | 0% placed | place-1 |
 | scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, longest hop 34.8 um | place-1 |
-| static IR drop | 0.5% partition, 2.5% top | not measured | not measured | |
+| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 1.26% (VDD), 1.22% (VSS) | not measured | signoff-partition-2 |
 | DRC and LVS | no error beyond a stock block's | LVS passes, DRC 31 markers of V1.S.3 | not routed | signoff-partition-1 |
 
 ## Status
 
-The design is not signed off. What stands:
+The design is not signed off. Both levels are placed at full size on the designed floorplan and meet the placed timing target. The partition is routed to GDS and has had one whole sign-off run; the top has a clock tree and a global route but is not routed yet.
 
-- The RTL, the reference model and the self-checking bench are complete, and every bench run passes on the RTL.
-- Both levels are placed at full size on the designed floorplan and meet the placed timing target at SS.
-- The partition is routed with clock tree, GDS and a first whole sign-off run (runs/signoff/hj_partition-1.log). It failed on the bench-driven checks, which lacked the top's macro models in the partition's configuration (fixed since), on latches not listed, on DRC rule V1.S.3 (31 markers), on ports without a buffer, and on the missing record row.
-- Open: the top's clock tree, routing and GDS, a whole sign-off run of the top, flat timing and skew across the hierarchy, the IR drop check at the design point, coverage in CI, gate-level BIST runs, and RTL freeze. Each miss is listed in signoff/pending.
+What is open, each with its figure in signoff/pending:
+
+- The top does not route yet (route-global-top-1): 2,544 global-route overflows, mostly where `u_part1`'s buses turn into the channel under `u_part0` and where the result stream runs beside `u_part2`, with M7 nearly empty; -142.8 ps setup at SS after global route; the clock tree ends 341 ps apart between the partitions' clock pins and the farthest top flops. The mirrored partitions' pins were off the top's tracks; the partition's width now puts them on track, which has not yet been carried through the top.
+- The partition's sign-off (signoff-partition-1 and signoff-partition-2): DRC rule V1.S.3 (31 markers from pin-access vias, which the router's rules do not hold), seven ports without a buffer, and a static IR drop of 1.26% on VDD against its 0.5% share, at the memory clock buffers. Slack, clocks, equivalence, LVS, routing, crossings and the bench on the partition pass.
+- Not yet run or written: flat timing and clock skew across both levels (`make flat-timing` is written and waits for the top's route), the IR drop check at 1.25 times the design point, gate-level BIST runs on the final netlists, and RTL freeze.
+- Two mutants survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
+- Known weaknesses: the partition's `rst_n` and `bist_rst_n` fan out from the port without a register at the partition's edge (+82 ps placed, the worst path of the partition); the top is 25% over its planned cell count; the bench's March model assumes that failures from engines of different depths never fall in one cycle, so the record's order between the partitions' and the top's engines within one cycle is not tested.
 
 ## Layout of the repository
 
