@@ -19,6 +19,6 @@ After signoff-partition-1 the partition's configuration gained the top's registe
    * - gatesim
      - the final netlist's build failed because the macro models were being changed during the run; on the synthesized netlist every run passed but ``bist_fault``, whose record read a count of 2 instead of 8
 
-The ``bist_fault`` failure came from the macro models, not the design. The netlist flattener of the gate-level run renames ``g_slot[0]`` to ``u_g_slot[0]``, and the models matched a stuck bit's path as one run of characters, so the partition's stuck bits were never applied and only the staging macro failed. The models now match each level of the path on its own (bbb363f), and the gate-level run is being repeated.
+The ``bist_fault`` failure came from the macro models, not the design. The netlist flattener of the gate-level run renames ``g_slot[0]`` to ``u_g_slot[0]``, and the models matched a stuck bit's path as one run of characters, so the partition's stuck bits were never applied and only the staging macro failed. The models now match each level of the path on its own (bbb363f). The gate-level check run again on that commit passes all 24 items: every bench run, the BIST runs with stuck bits included, on the synthesized and on the routed netlist, from three random starts and from all ones.
 
 The drop sits at the memory clock buffers that the clock tree hangs beside the macros, fed only from the M5 and M6 straps. The next grid needs denser M5 straps or more M6 pins over the macro band.

@@ -25,6 +25,7 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | hold-buffer area | under 10% of cell area | 0.02% placed | 0% placed | place-1 |
 | scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, longest hop 34.8 um | place-1 |
 | static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 1.26% (VDD), 1.22% (VSS) | not measured | signoff-partition-2 |
+| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24, synthesized and routed | not routed | signoff-partition-2 |
 | DRC and LVS | no error beyond a stock block's | LVS passes, DRC 31 markers of V1.S.3 | not routed | signoff-partition-1 |
 
 ## Status
