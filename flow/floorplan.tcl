@@ -69,10 +69,7 @@ if {$design eq "hj_partition"} {
     set core_width [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization_target / $core_height}]
   }
 
-  # The top mirrors two copies, which puts their M5 pins on the top's tracks only when the width is an odd
-  # number of half M5 pitches. Half a step over a whole number of steps gives that and keeps whole sites.
-  set half_step [expr {$macro_step_x / 2.0}]
-  set die_width [expr {ceil(($core_width + 2 * $core_margin - $half_step) / $macro_step_x) * $macro_step_x + $half_step}]
+  set die_width [expr {ceil(($core_width + 2 * $core_margin) / $macro_step_x) * $macro_step_x}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   set die_area [list 0 0 $die_width $die_height]
   set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
