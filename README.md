@@ -49,7 +49,7 @@ What is open, each with its figure in signoff/pending:
 | `tb/` | the self-checking testbench and its reference model |
 | `constraints/` | SDC for both levels, by mode (func, shift, capture, bist) |
 | `flow/` | layout scripts, one per stage, with the settings of each level |
-| `scripts/` | the project's own checks and CI helpers |
+| `scripts/` | the project's own checks and the CI runner |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's locked limits, and the pending list |
 | `designs/` | the design description of each level read by the sign-off command |
