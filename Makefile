@@ -248,6 +248,14 @@ flat-timing: build/hj_engine/9_route.odb build/hj_partition/9_route.odb | $(LIB_
 	done; done; \
 	exit $$failed
 
+# Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks
+.PHONY: signoff
+signoff: build/hj_partition/final.def hj_partition-views build/hj_engine/final.def
+	signoff run -j $(NUM_CORES) signoff/hj_partition.toml
+	signoff run -j $(NUM_CORES) signoff/hj_engine.toml
+	$(MAKE) --no-print-directory flat-timing scan-shift reset-x $(addsuffix -targets,$(LEVELS)) \
+	  $(addsuffix -floorplan-check,$(LEVELS))
+
 versions:
 	@$(TOOL_VERSIONS)
 
