@@ -64,6 +64,7 @@ The tools needed are those installed on the project's machines: the four tools n
 make test                      # what CI runs: the checks listed below
 make hj_partition-place_detail # one level up to a stage
 make hj_engine-place_detail    # the top, with the partition's views
+make signoff                   # both levels to GDS, the sign-off command on each, then the own checks
 ```
 
 `make test` runs the sign-off command's lock, design, bench and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of that netlist against the RTL, `signoff run --early` on both levels and the floorplan check. It closes with a line `N passed, N failed`.
