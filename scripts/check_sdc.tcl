@@ -1,7 +1,4 @@
-# Reads a level's netlist and its constraints in one mode and fails on any unmatched name or unconstrained path.
-# Environment: DESIGN, NETLIST, LIB_DIR, PLATFORM_DIR, SIGNOFF_MODE, and BLOCK_LIBS (slow views of hardened
-# blocks) for the top. A mode may leave endpoints untimed that another mode times (the streams stand still in
-# shift), so unconstrained endpoints go to ENDPOINTS for the caller to compare across modes.
+# Holds a level's constraints in one mode: no unmatched name, no unconstrained path
 
 set design $::env(DESIGN)
 set mode $::env(SIGNOFF_MODE)
@@ -71,6 +68,8 @@ dict for {heading count} $items {
 foreach line [concat $warnings $faults] {
   puts $line
 }
+# A mode may leave endpoints untimed that another mode times (the streams stand still in shift), so they are
+# written out for the caller to compare across modes.
 set channel [open $::env(ENDPOINTS) w]
 foreach endpoint [lsort $endpoints] {
   puts $channel $endpoint

@@ -1,6 +1,4 @@
 # Flat timing of hj_engine with its four partitions, one mode and one corner a session
-# Environment: SIGNOFF_MODE, CORNER (SS or FF), LIB_DIR, PLATFORM_DIR, TOP_NETLIST, TOP_SPEF, PARTITION_NETLIST,
-# PARTITION_SPEF. Fails on negative setup or hold slack, or on clk skew over SKEW_LIMIT_PS (default 100).
 
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CORNER)

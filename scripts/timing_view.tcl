@@ -1,5 +1,4 @@
-# Writes a slow-corner timing view of a synthesized level, for checking the top before the partition is laid out.
-# Environment: DESIGN, NETLIST, VIEW, LIB_DIR, PLATFORM_DIR.
+# Slow-corner timing view of a synthesized level, for checking the top before the partition is laid out
 
 set design $::env(DESIGN)
 
