@@ -5,44 +5,6 @@ read_timing_libraries SS
 read_constraints
 set_repair_cells
 
-# Port buffers
-# Every switching port meets a buffer or an inverter, so that the parent's timing sees one cell behind each pin.
-# Scan outputs come straight from the chains' lockup latches, and synthesis left a few inputs on logic.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-proc is_port_cell {iterm} {
-  return [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]
-}
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![is_port_cell $iterm]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-  set name port_buffer_[regsub -all {\W} [get_full_name $port] _]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name ${name}_net \
-      -location [list [microns $x] [microns $y]]
-  } else {
-    insert_buffer -net [$net getName] -load_pins [list $port] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name \
-      -net_name ${name}_net -location [list [microns $x] [microns $y]]
-  }
-  puts "port [get_full_name $port]: $name"
-}
-global_connect
-
 # Repair and legalize
 estimate_parasitics -placement
 # scan_en is held by case analysis in every mode but shift, and still needs its buffer tree.

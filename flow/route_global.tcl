@@ -63,6 +63,42 @@ unset_dont_use {HB*}
 set hold_scope [expr {$design eq "hj_engine" ? "-hold_missed_only" : ""}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_scope
 set_dont_use {HB*}
+
+# Port buffers
+# Every port but the clocks meets a buffer or an inverter. This comes after the repairs, which remove buffers on
+# late paths and left a few inputs on logic; the scan outputs come straight from the chains' lockup latches.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]) && ![regexp {^(BUF|INV|HB)} $cell]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set location [list [microns [expr {min(max($x, [$core xMin]), [$core xMax])}]] \
+    [microns [expr {min(max($y, [$core yMin]), [$core yMax])}]]]
+  set name port_buffer_[regsub -all {\W} [get_full_name $port] _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name $name \
+      -location $location
+  } else {
+    insert_buffer -load_pins [list $port] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name $name \
+      -location $location
+  }
+  puts "[get_full_name $port]: $name"
+}
+
 detailed_placement
 global_route -end_incremental -allow_congestion
 global_connect
