@@ -67,4 +67,4 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - not run
      - not recorded
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout) and route-global-top-1.rst.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, and partition-fixes-trial.rst (a trial build outside the main flow, not in the table).
