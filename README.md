@@ -35,7 +35,7 @@ The design is not signed off. Both levels are placed at full size on the designe
 What is open, each with its figure in signoff/pending:
 
 - The top does not route yet (route-global-top-1): 2,544 global-route overflows, mostly where `u_part1`'s buses turn into the channel under `u_part0` and where the result stream runs beside `u_part2`, with M7 nearly empty; -142.8 ps setup at SS after global route; the clock tree ends 341 ps apart between the partitions' clock pins and the farthest top flops. The mirrored partitions' pins lie off the top's M5 tracks, because the partition is a whole number of M5 pitches wide, and detailed routing of the top stops at pin access. A width half a placement step wider puts them on track, but the partition's scan stitching then left one hop over 40 um, so that change waits.
-- The partition's sign-off (signoff-partition-1 and signoff-partition-2): DRC rule V1.S.3 (31 markers from pin-access vias, which the router's rules do not hold), seven ports without a buffer, and a static IR drop of 1.26% on VDD against its 0.5% share, at the memory clock buffers. Slack, clocks, equivalence, LVS, routing, crossings and the bench on the partition pass.
+- The partition's sign-off (signoff-partition-1 and signoff-partition-2): DRC rule V1.S.3 (31 markers from pin-access vias, which the router's rules do not hold), seven ports without a buffer, and a static IR drop of 1.26% on VDD against its 0.5% share, at the memory clock buffers. Slack, clocks, equivalence, LVS, routing, crossings and the bench on the partition pass. A trial build found the causes of all three misses (runs/partition-fixes-trial.rst); only the port buffers are in the flow so far.
 - Not yet run or written: flat timing and clock skew across both levels (`make flat-timing` is written and waits for the top's route), the IR drop check at 1.25 times the design point, gate-level BIST runs on the final netlists, and RTL freeze.
 - Two mutants survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses: the partition's `rst_n` and `bist_rst_n` fan out from the port without a register at the partition's edge (+82 ps placed, the worst path of the partition); the top is 25% over its planned cell count; the bench's March model assumes that failures from engines of different depths never fall in one cycle, so the record's order between the partitions' and the top's engines within one cycle is not tested.
