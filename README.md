@@ -10,11 +10,12 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 
 | target | limit | hj_partition | hj_engine | run |
 |---|---|---|---|---|
-| build rate | 1000 per mille | 1000 (bench on the RTL) | | signoff bench, 3ed48bc |
-| probe rate, at most one match a probe | 1000 per mille | 1000 | | signoff bench, 3ed48bc |
-| probe latency | 18 cycles at most | 17 | | signoff bench, 3ed48bc |
-| BIST run | 20,000 cycles at most | 2,599 | | signoff bench, 3ed48bc |
-| mutants caught | 85% of 30, 70% of 20 in control | passed, 5 survivors listed | | signoff mutants, 3ed48bc |
+| build rate | 1000 per mille | | 1000 (bench on the RTL) | signoff bench, 3ed48bc |
+| probe rate, at most one match a probe | 1000 per mille | | 1000 | signoff bench, 3ed48bc |
+| probe latency | 18 cycles at most | | 17 | signoff bench, 3ed48bc |
+| BIST run | 20,000 cycles at most | | 2,599 | signoff bench, 3ed48bc |
+| mutants caught | 85% of 30, 70% of 20 in control | | 29 of 30 and 18 of 20, two survivors listed below | signoff function checks in CI, 105f276 |
+| coverage | 90% of lines and branches | | 99.0% and 94.8% | signoff coverage, 3ed48bc |
 | placed setup slack at SS | -50 ps or better | +82.3 ps, TNS 0 | +79.8 ps, TNS 0 | place-1 |
 | routed setup slack, every mode at SS | 0 or better | +55.7 ps (capture) | not routed | signoff-partition-1 |
 | routed hold slack at FF | 0 or better | +9.4 ps | not routed | signoff-partition-1 |
@@ -22,7 +23,7 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | partition utilization | 53% | 53.5% placed, 53.8% routed | | place-1, signoff-partition-1 |
 | channels between partitions | 12 um at most | | 10.8 um | place-1 |
 | SLVT share | 25% of cells at most | 0% | 0% | place-1 |
-| hold-buffer area | under 10% of cell area | 0.02% placed | 0% placed | place-1 |
+| hold-buffer area | under 10% of cell area | 0.02% placed, 2.44% routed | 0% placed | place-1, signoff-partition-1 |
 | scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, longest hop 34.8 um | place-1 |
 | static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 1.26% (VDD), 1.22% (VSS) | not measured | signoff-partition-2 |
 | bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24, synthesized and routed | not routed | signoff-partition-2 |
