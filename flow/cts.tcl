@@ -195,7 +195,7 @@ foreach entry $memory_clock_pins {
 }
 close $file
 detailed_placement
-read_shift_constraints
+read_test_constraints
 estimate_parasitics -placement
 report_corners $report "After the tree"
 

@@ -6,7 +6,7 @@ read_corner_libraries
 set ::clock_tree_built 1
 read_tree_constraints
 set_propagated_clock [all_clocks]
-read_shift_constraints
+read_test_constraints
 set_repair_cells
 
 set report $build_dir/8_route_global.rpt

@@ -1,4 +1,4 @@
-# Timing at both corners, in the functional and shift modes, for the stages from the clock tree on
+# Timing at both corners, in the functional and test modes, for the stages from the clock tree on
 
 set timing_corners {SS FF}
 # The partition keeps 6 ps of hold in hand, which timing across both levels takes back.
@@ -19,26 +19,31 @@ proc read_corner_libraries {} {
   set_mode $::mode
 }
 
-# Shift mode at both corners, beside the functional one, once the tree stands
+# The test modes at both corners, beside the functional one, once the tree stands
 # Outside shift the scan inputs are held at 0, so their paths into the chains are timed, and repaired, in
-# shift alone.
-proc read_shift_constraints {} {
-  if {$::mode eq "shift"} {
-    return
-  }
-  set ::SIGNOFF_MODE shift
-  foreach file [sdc_files] {
-    read_sdc -mode shift $file
-  }
-  unset ::SIGNOFF_MODE
-  set scenes [lmap scene [get_scenes] {get_name $scene}]
-  foreach corner $::timing_corners {
-    if {"shift_$corner" ni $scenes} {
-      define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+# shift alone. The BIST muxes are held in func, so the BIST registers' paths into the macros are timed in
+# capture and bist alone: a trial build that repaired func and shift only missed them by 191 ps at SS.
+set test_modes {shift capture bist}
+
+proc read_test_constraints {} {
+  foreach mode $::test_modes {
+    if {$mode eq $::mode} {
+      continue
     }
+    set ::SIGNOFF_MODE $mode
+    foreach file [sdc_files] {
+      read_sdc -mode $mode $file
+    }
+    unset ::SIGNOFF_MODE
+    set scenes [lmap scene [get_scenes] {get_name $scene}]
+    foreach corner $::timing_corners {
+      if {"${mode}_$corner" ni $scenes} {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      }
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
   }
-  set_mode shift
-  set_propagated_clock [all_clocks]
   set_mode $::mode
 }
 
