@@ -1062,6 +1062,10 @@ module hj_engine_tb;
     logic [31:0] probe_values [8];
     logic [31:0] largest;
     logic [ROW_BITS-1:0] base;
+    logic [2:0] byte_ops [3];
+    int steering;
+
+    byte_ops = '{OP_LT, OP_LE, OP_GT};
 
     for (int column = 0; column < 4; column++) begin
       begin_group($sformatf("residual on column %0d", column));
@@ -1083,6 +1087,41 @@ module hj_engine_tb;
           end
           foreach (probe_values[i]) begin
             send(with_column(base, column, probe_values[i]), 1'b1);
+          end
+        end
+      end
+      wait_idle();
+      end_group();
+    end
+
+    // Every slot holds the same key of all ones or all zeros but in one steering column, which
+    // picks the partition, so each byte compare of each slot sees equal bytes with every bit set
+    // and every bit clear, and bytes one bit apart.
+    for (int column = 0; column < 4; column++) begin
+      begin_group($sformatf("byte compare in every slot, residual on column %0d", column));
+      wait_idle();
+      configure(column_word(1'b1, 4, 0), column_word(1'b1, 4, 4), column_word(1'b1, 4, 8), column_word(1'b1, 4, 12),
+                residual_word(column, byte_ops[0]), 32'd16);
+      steering = (column + 1) % 4;
+      for (int partition = 0; partition < 4; partition++) begin
+        for (int ones = 1; ones >= 0; ones--) begin
+          wait_idle();
+          clear_table();
+          do begin
+            base = random_row();
+            base[127:0] = ones == 1 ? '1 : '0;
+            base[32*steering +: 32] = test_random();
+          end while (model.row_bucket(base) % 4 != partition);
+          repeat (SLOTS) begin
+            send(copy_key(random_row(), base), 1'b0);
+          end
+          foreach (byte_ops[i]) begin
+            wait_idle();
+            apb_write(ADDR_RESIDUAL, residual_word(column, byte_ops[i]));
+            send(copy_key(random_row(), base), 1'b1);
+            for (int j = 0; j < 32; j++) begin
+              send(with_column(copy_key(random_row(), base), column, model.column_value(base, column) ^ (32'h1 << j)), 1'b1);
+            end
           end
         end
       end
@@ -1717,6 +1756,9 @@ module hj_engine_tb;
     check(bist_reopened, "s_axis_tready did not rise within 25000 cycles of the BIST command");
     $display("FIGURE bist_cycles %0d", cycles);
     check(cycles <= 20000, $sformatf("BIST took %0d cycles, limit 20000", cycles));
+
+    // ten operations a word over the partitions' 256 words, plus the flush and the TAP crossing
+    check(cycles >= 2560 && cycles <= 2700, $sformatf("BIST on an idle engine took %0d cycles, expected about 2600", cycles));
     read_mbist_status(status);
     check(status === 33'h1, $sformatf("MBIST_STATUS after a clean run reads %h, expected DONE alone", status));
     apb_expect(ADDR_STATUS, 32'h0, "STATUS after BIST");
@@ -1912,7 +1954,7 @@ module hj_engine_tb;
       end_group();
     end
 
-    begin_group(saturate ? "BIST with a macro failing everywhere" : "BIST with two failing macros");
+    begin_group(saturate ? "BIST with a macro failing everywhere" : "BIST with failing macros");
     expected = march.status_word();
     start_bist(update_cycle);
     wait_bist_done(status);
@@ -1946,13 +1988,14 @@ module hj_engine_tb;
     end_group();
   endtask
 
-  // a TAP reset after one BIST command starts nothing
+  // a TAP reset after one BIST command starts nothing, and one during a run clears the record
   task automatic test_tap_toggle();
     logic [63:0] data;
     logic [32:0] status;
     logic [32:0] expected;
     longint update_cycle;
     longint low_before;
+    int reset_cycles [2];
 
     begin_group("one BIST command");
     expected = march.status_word();
@@ -1984,6 +2027,33 @@ module hj_engine_tb;
     tap_step(1'b0, 1'b0, data[0]);
     check_counters("after the TAP reset");
     end_group();
+
+    // The run starts a few cycles after admission closes, and no failing read lies within 300
+    // cycles of the reset, so the record holds exactly the failures after the reset.
+    reset_cycles = '{700, 1380};
+    foreach (reset_cycles[r]) begin
+      begin_group($sformatf("TAP reset %0d cycles into a BIST run", reset_cycles[r]));
+      check(!march.fails_near(reset_cycles[r], 300), "bench: a failing read lies too close to the TAP reset");
+      march.predict_from(reset_cycles[r]);
+      expected = march.status_word();
+      check(expected[2] === 1'b1, "bench: no failing read follows the TAP reset");
+      start_bist(update_cycle);
+      while (!bist_closed && cycle - update_cycle < 200) begin
+        @(posedge clk);
+      end
+      check(bist_closed, "s_axis_tready did not fall after the BIST command");
+      while (cycle - bist_close_cycle < reset_cycles[r]) begin
+        @(posedge clk);
+      end
+      trst_n = 1'b0;
+      #60.0;
+      trst_n = 1'b1;
+      tap_step(1'b0, 1'b0, data[0]);
+      wait_bist_done(status);
+      check(status === expected, $sformatf("MBIST_STATUS after a TAP reset in the run reads %h, expected %h (count %0d, macro %0d, address %0d, bit %0d)",
+                                           status, expected, expected[11:4], expected[17:12], expected[25:18], expected[32:26]));
+      end_group();
+    end
   endtask
 
   // run

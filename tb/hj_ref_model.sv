@@ -436,7 +436,35 @@ package hj_ref_model_pkg;
 
     // Reads come at D + 2i, 3D + 2i, 5D + 2i, 7D + 2i and 9D + i of a macro of depth D,
     // so every engine reads address i of equal-depth macros in the same cycle.
+    static function int read_time(int element, int depth, int i);
+      return (element == 5) ? 9 * depth + i : (2 * element - 1) * depth + 2 * i;
+    endfunction
+
+    // whether a failing read falls within margin cycles of a time in the run
+    function bit fails_near(int time_index, int margin);
+      for (int macro = 0; macro < MACROS; macro++) begin
+        for (int element = 1; element <= 5; element++) begin
+          for (int i = 0; i < macro_depth(macro); i++) begin
+            int address;
+            int distance;
+            address = (element == 3 || element == 4) ? macro_depth(macro) - 1 - i : i;
+            distance = read_time(element, macro_depth(macro), i) - time_index;
+            if (distance <= margin && distance >= -margin
+                && failing_bit(macro, address, element == 2 || element == 4) >= 0) begin
+              return 1'b1;
+            end
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function void predict();
+      predict_from(0);
+    endfunction
+
+    // the record after a run whose record was cleared before cycle from_time of the run
+    function void predict_from(int from_time);
       int first_time;
       fail = 1'b0;
       saturated = 1'b0;
@@ -457,9 +485,9 @@ package hj_ref_model_pkg;
             int bit_index;
             int time_index;
             address = (element == 3 || element == 4) ? depth - 1 - i : i;
-            time_index = (element == 5) ? 9 * depth + i : (2 * element - 1) * depth + 2 * i;
+            time_index = read_time(element, depth, i);
             bit_index = failing_bit(macro, address, background);
-            if (bit_index >= 0) begin
+            if (bit_index >= 0 && time_index >= from_time) begin
               if (count < 255) begin
                 count++;
               end
