@@ -5,8 +5,13 @@ read_timing_libraries SS
 read_verilog $build_dir/synth.v
 link_design $design
 
+# Memories go exactly where the plan puts them, on steps that keep their pins on the tracks. A partition is
+# left to the placer's snapping, which moves a mirrored copy by a fraction of a track so that its pins land on
+# the tracks: placed exactly, 918 pins of the mirrored copies lay off the M5 tracks (route-global-top-1).
 proc place_block {inst x y} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [planned_orientation [$inst getName]] -exact
+  set exact [expr {[[$inst getMaster] getName] eq "hj_partition" ? {} : {-exact}}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [planned_orientation [$inst getName]] \
+    {*}$exact
 }
 
 proc snap_up {value origin step} {

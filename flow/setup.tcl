@@ -197,6 +197,45 @@ proc inside_outline {x y} {
 }
 
 # Macros fixed inside the core, on the site and row grid, apart and as planned
+# Signal pins of an instance whose centre lies off its layer's preferred tracks
+proc off_track_pins {inst} {
+  set block [ord::get_db_block]
+  set transform [odb::dbTransform]
+  $transform setOrient [$inst getOrient]
+  $transform setOffset [$inst getOrigin]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          continue
+        }
+        set box [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $box
+        if {[$layer getDirection] eq "VERTICAL"} {
+          lassign [$grid getGridPatternX 0] origin count step
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        } else {
+          lassign [$grid getGridPatternY 0] origin count step
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {($centre - $origin) % $step != 0} {
+          incr off
+        }
+      }
+    }
+  }
+  return $off
+}
+
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -226,7 +265,13 @@ proc check_macros {} {
     }
     set x [expr {[microns [$box xMin]] - [microns [$core xMin]]}]
     set y [expr {[microns [$box yMin]] - [microns [$core yMin]]}]
-    if {abs($x / $::site_width - round($x / $::site_width)) > 1e-6 || abs($y / $::row_height - round($y / $::row_height)) > 1e-6} {
+    if {[[$inst getMaster] getName] eq "hj_partition"} {
+      # A partition stands on the row grid, with each signal pin on a track of its layer.
+      set off_track [off_track_pins $inst]
+      if {abs($y / $::row_height - round($y / $::row_height)) > 1e-6 || $off_track > 0} {
+        lappend faults "$name is off the row grid or has $off_track pins off their tracks"
+      }
+    } elseif {abs($x / $::site_width - round($x / $::site_width)) > 1e-6 || abs($y / $::row_height - round($y / $::row_height)) > 1e-6} {
       lappend faults "$name is off the site and row grid"
     }
     if {[$inst getOrient] ne [planned_orientation $name]} {
@@ -272,6 +317,30 @@ proc check_supplies {} {
   puts "supply pins: all connected"
 }
 
+# The notch corner, {x y} in um: the outline's one point inside its bounding box
+proc notch_corner {} {
+  set die [[ord::get_db_block] getDieArea]
+  foreach point [outline_points] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+      return [list [microns $x] [microns $y]]
+    }
+  }
+  error "the outline has no notch"
+}
+
+# Box of the result stage in um, {x1 y1 x2 y2}: the corridor between u_part2 and the notch, straight above the
+# result pins
+proc result_stage_box {} {
+  set block [ord::get_db_block]
+  set p2 [[$block findInst u_part2] getBBox]
+  set core [$block getCoreArea]
+  set x1 [expr {[microns [$p2 xMin]] + $::result_pin_offset}]
+  set y1 [expr {[microns [$p2 yMax]] + $::macro_halo}]
+  set y2 [expr {[lindex [notch_corner] 1] - $::core_margin}]
+  return [list $x1 $y1 [expr {$x1 + $::result_pin_span}] $y2]
+}
+
 # Pin regions by interface, {edge start end} in um along the edge, from the outline and the placed macros
 proc pin_regions {} {
   global design pin_groups core_margin macro_halo
@@ -288,20 +357,17 @@ proc pin_regions {} {
   }
 
   # The notch corner is the outline's one point inside its bounding box.
-  set notch_x 0
-  foreach point [outline_points] {
-    lassign $point x y
-    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-      set notch_x [microns $x]
-    }
-  }
+  set notch_x [lindex [notch_corner] 0]
   set p0 [[$block findInst u_part0] getBBox]
   set p2 [[$block findInst u_part2] getBBox]
   set north [list top [microns [$core xMin]] [expr {$notch_x - $core_margin}]]
   foreach {group patterns} $pin_groups {
     switch $group {
       ingress { dict set regions $group [list left [expr {[microns [$p0 yMax]] + $macro_halo}] [microns [$core yMax]]] }
-      result { dict set regions $group [list bottom [microns [$p2 xMin]] [expr {[microns [$p2 xMin]] + $::result_pin_span}]] }
+      result {
+        set start [expr {[microns [$p2 xMin]] + $::result_pin_offset}]
+        dict set regions $group [list bottom $start [expr {$start + $::result_pin_span}]]
+      }
       default { dict set regions $group $north }
     }
   }
