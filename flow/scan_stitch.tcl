@@ -101,6 +101,101 @@ proc nearest_neighbour_tour {members start_x start_y} {
   return $order
 }
 
+# Tour over a depth-first tree of square tiles, a quarter of the reach wide, so that flops in touching tiles
+# lie within reach of each other. Each tile hands out its flops in the gaps between the visits of its
+# subtrees: some on the way down, some between children and the rest on the way back, so that a dead end of
+# the die (a channel, the corridor's far end) is walked out and back instead of being left for a long hop at
+# the end, as the nearest-neighbour tours did at the top.
+proc take_nearest {flops count} {
+  set taken {}
+  for {set n 0} {$n < $count && [llength $flops]} {incr n} {
+    set best 0
+    set best_distance 1e30
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+      set d [distance $::tile_here [lindex $flops $i]]
+      if {$d < $best_distance} {
+        set best $i
+        set best_distance $d
+      }
+    }
+    set ::tile_here [lindex $flops $best]
+    lappend taken $::tile_here
+    set flops [lreplace $flops $best $best]
+  }
+  return [list $taken $flops]
+}
+
+proc tile_tour {members start_x start_y tile} {
+  set tiles {}
+  foreach flop $members {
+    dict lappend tiles [list [expr {int(floor([lindex $flop 1] / $tile))}] [expr {int(floor([lindex $flop 2] / $tile))}]] $flop
+  }
+  # Depth-first trees, the first from the tile nearest the start and one for each part not yet reached
+  set children {}
+  set visited {}
+  set roots {}
+  set ::tile_here [list {} $start_x $start_y]
+  while {[dict size $visited] < [dict size $tiles]} {
+    set root ""
+    set root_distance 1e30
+    dict for {key flops} $tiles {
+      if {[dict exists $visited $key]} {
+        continue
+      }
+      foreach flop $flops {
+        set d [distance $::tile_here $flop]
+        if {$d < $root_distance} {
+          set root $key
+          set root_distance $d
+        }
+      }
+    }
+    lappend roots $root
+    dict set visited $root 1
+    set stack [list $root]
+    while {[llength $stack]} {
+      lassign [lindex $stack end] i j
+      set next ""
+      foreach {di dj} {1 0 0 1 -1 0 0 -1 1 1 -1 1 -1 -1 1 -1} {
+        set key [list [expr {$i + $di}] [expr {$j + $dj}]]
+        if {[dict exists $tiles $key] && ![dict exists $visited $key]} {
+          set next $key
+          break
+        }
+      }
+      if {$next eq ""} {
+        set stack [lrange $stack 0 end-1]
+        continue
+      }
+      dict set visited $next 1
+      dict set children [lindex $stack end] [concat [expr {[dict exists $children [lindex $stack end]] ? [dict get $children [lindex $stack end]] : {}}] [list $next]]
+      lappend stack $next
+    }
+  }
+  # Walk: each frame holds a tile, its children left and its flops left.
+  set order {}
+  foreach root $roots {
+    set frames [list [list $root [expr {[dict exists $children $root] ? [dict get $children $root] : {}}] [dict get $tiles $root] 0]]
+    while {[llength $frames]} {
+      lassign [lindex $frames end] key kids flops gap
+      set gaps [expr {[llength $kids] + 1}]
+      # Share of this tile's flops for this gap, out of those left for the gaps left
+      set share [expr {int(ceil(double([llength $flops]) / $gaps))}]
+      lassign [take_nearest $flops $share] taken flops
+      lappend order {*}$taken
+      if {[llength $kids] == 0} {
+        set frames [lrange $frames 0 end-1]
+        continue
+      }
+      set child [lindex $kids 0]
+      lset frames end [list $key [lrange $kids 1 end] $flops [expr {$gap + 1}]]
+      lappend frames [list $child [expr {[dict exists $children $child] ? [dict get $children $child] : {}}] \
+        [dict get $tiles $child] 0]
+    }
+  }
+  return $order
+}
+
 # 2-opt on the hops over the limit: each such hop is tried against the nearest flops of its two ends, and the
 # move that lowers the cost most is made. A hop costs its length, and each micron over the limit a hundred
 # more, so that a long hop may also give way to a shorter long one on the way.
@@ -310,6 +405,56 @@ proc move_stretches {order limit} {
   return $order
 }
 
+# A long hop that the stretch moves leave often ends on a single flop that the tour passed by. Each end of
+# such a hop is tried out of its place and back in between the two flops where it adds the least length
+# with no hop over the limit, if that lowers the long hops.
+proc relocate_singles {order limit} {
+  for {set round 0} {$round < 50} {incr round} {
+    set hops [long_hops $order $limit]
+    if {$hops eq ""} {
+      break
+    }
+    set moved 0
+    foreach i $hops {
+      foreach p [list [expr {$i - 1}] $i] {
+        set c [lindex $order $p]
+        set prev [expr {$p > 0 ? [lindex $order [expr {$p - 1}]] : ""}]
+        set next [lindex $order [expr {$p + 1}]]
+        if {[is_long $prev $c $limit] + [is_long $c $next $limit] - [is_long $prev $next $limit] <= 0} {
+          continue
+        }
+        set rest [lreplace $order $p $p]
+        set best ""
+        set best_length 1e30
+        for {set k -1} {$k < [llength $rest]} {incr k} {
+          set a [expr {$k >= 0 ? [lindex $rest $k] : ""}]
+          set b [lindex $rest [expr {$k + 1}]]
+          if {[is_long $a $c $limit] || [is_long $c $b $limit]} {
+            continue
+          }
+          set added [expr {[hop_length $a $c] + [hop_length $c $b] - [hop_length $a $b]}]
+          if {$added < $best_length} {
+            set best $k
+            set best_length $added
+          }
+        }
+        if {$best ne ""} {
+          set order [linsert $rest [expr {$best + 1}] $c]
+          set moved 1
+          break
+        }
+      }
+      if {$moved} {
+        break
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return $order
+}
+
 proc total_length {order} {
   set total 0.0
   for {set i 1} {$i < [llength $order]} {incr i} {
@@ -328,6 +473,59 @@ proc long_hops {order limit} {
     }
   }
   return $hops
+}
+
+# A flop with fewer than two flops of its clock within the tours' reach can only end a chain, so it moves next
+# to its nearest one, and legalization follows. The core reset's synchronizer was left so at the top, by the
+# staging memories, and no tour passed it (its hops were 49 and 245 um).
+proc flops_within {members flop reach} {
+  set buckets $::reach_buckets
+  lassign [bucket_of [lindex $flop 1] [lindex $flop 2]] bx by
+  set found {}
+  for {set ring 0} {($ring - 1) * $::bucket_size <= $reach} {incr ring} {
+    foreach cell [ring_cells $bx $by $ring] {
+      if {![dict exists $buckets $cell]} {
+        continue
+      }
+      foreach other [dict get $buckets $cell] {
+        if {[lindex $other 0] ne [lindex $flop 0] && [lindex $other 3] eq [lindex $flop 3]} {
+          set d [distance $flop $other]
+          if {$d <= $reach} {
+            lappend found [list $d $other]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $found]
+}
+
+set reach [expr {$scan_hop_limit - $scan_hop_margin}]
+set reach_buckets {}
+foreach flop $flops {
+  dict lappend reach_buckets [bucket_of [lindex $flop 1] [lindex $flop 2]] $flop
+}
+set pendants 0
+foreach flop $flops {
+  if {[llength [flops_within $flops $flop $reach]] >= 2} {
+    continue
+  }
+  set near [flops_within $flops $flop [expr {4 * $scan_hop_limit}]]
+  if {$near eq ""} {
+    error "scan flop [[lindex $flop 0] getName] has no flop of its clock within [expr {4 * $scan_hop_limit}] um"
+  }
+  set target [lindex $near 0 1 0]
+  lassign [$target getLocation] x y
+  [lindex $flop 0] setLocation $x $y
+  puts [format "scan flop %s moved %.1f um to %s" [[lindex $flop 0] getName] [lindex $near 0 0] [$target getName]]
+  incr pendants
+}
+if {$pendants > 0} {
+  detailed_placement
+  set flops [lmap flop $flops {
+    set box [[lindex $flop 0] getBBox]
+    lreplace $flop 1 2 [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }]
 }
 
 # Of the tours from several starts (the extremes of the domain and the point given) the one with the fewest
@@ -350,13 +548,29 @@ proc extreme_flops {members} {
   return $extremes
 }
 
-proc best_tour {members start limit margin} {
+proc best_tour_within {members start limit margin} {
   set best {}
   set best_key {}
-  foreach point [linsert [extreme_flops $members] 0 $start] {
-    set order [nearest_neighbour_tour $members {*}$point]
+  set points [linsert [extreme_flops $members] 0 $start]
+  set candidates {}
+  foreach point $points {
+    lappend candidates [list $point nearest]
+  }
+  foreach point $points {
+    lappend candidates [list $point tiles]
+  }
+  foreach candidate $candidates {
+    lassign $candidate point kind
+    if {$kind eq "nearest"} {
+      set order [nearest_neighbour_tour $members {*}$point]
+    } else {
+      set order [tile_tour $members {*}$point [expr {($limit - $margin) / 4.0}]]
+    }
     set order [move_stretches [shorten_long_hops $order [expr {$limit - $margin}]] [expr {$limit - $margin}]]
+    set order [relocate_singles $order [expr {$limit - $margin}]]
     set key [list [llength [long_hops $order $limit]] [llength [long_hops $order [expr {$limit - $margin}]]] [total_length $order]]
+    puts [format "$kind tour of %d flops from (%.1f, %.1f): %d hops over %.1f um, %d over %.1f um, %.0f um" \
+      [llength $members] {*}$point [lindex $key 0] $limit [lindex $key 1] [expr {$limit - $margin}] [lindex $key 2]]
     if {$best_key eq "" || [lindex $key 0] < [lindex $best_key 0]
         || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])
         || ([lrange $key 0 1] eq [lrange $best_key 0 1] && [lindex $key 2] < [lindex $best_key 2])} {
@@ -365,6 +579,18 @@ proc best_tour {members start limit margin} {
     }
   }
   return $best
+}
+
+# Where the tours within the margin leave long hops, the margin shrinks: two groups of flops at the top stood
+# 36 um apart at their nearest.
+proc best_tour {members start limit margin} {
+  foreach reduced [list $margin [expr {$margin / 2.0}] 1.0] {
+    set order [best_tour_within $members $start $limit $reduced]
+    if {[llength [long_hops $order $limit]] == 0} {
+      break
+    }
+  }
+  return $order
 }
 
 # One tour a clock domain, the smaller domains first, so that the chains change clock as seldom as they can.
@@ -400,11 +626,49 @@ foreach domain $domains {
   set start [lrange [lindex $order end] 1 2]
 }
 
+# Where the flops fall apart into groups that no hop within the limit joins, the tour keeps its long hops
+# between them, and the chains are cut there: each stretch between long hops gets a whole number of chains,
+# every chain within 5% of the mean length.
+proc chain_counts {lengths chains mean} {
+  if {[llength $lengths] == 1} {
+    set length [lindex $lengths 0]
+    if {$chains >= 1 && $length >= 0.95 * $mean * $chains && $length <= 1.05 * $mean * $chains} {
+      return [list $chains]
+    }
+    return ""
+  }
+  set length [lindex $lengths 0]
+  for {set count 1} {$count < $chains} {incr count} {
+    if {$length < 0.95 * $mean * $count || $length > 1.05 * $mean * $count} {
+      continue
+    }
+    set rest [chain_counts [lrange $lengths 1 end] [expr {$chains - $count}] $mean]
+    if {$rest ne ""} {
+      return [concat $count $rest]
+    }
+  }
+  return ""
+}
+
+set cuts [concat 0 [long_hops $tour $scan_hop_limit] $flop_count]
+set stretch_lengths {}
+foreach first [lrange $cuts 0 end-1] last [lrange $cuts 1 end] {
+  lappend stretch_lengths [expr {$last - $first}]
+}
+set counts [chain_counts $stretch_lengths $scan_chains [expr {double($flop_count) / $scan_chains}]]
+if {$counts eq ""} {
+  puts "stretches between long hops: $stretch_lengths"
+  set counts [list $scan_chains]
+  set cuts [list 0 $flop_count]
+} elseif {[llength $counts] > 1} {
+  puts "chains cut at [expr {[llength $counts] - 1}] long hops: stretches of $stretch_lengths flops take $counts chains"
+}
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  lappend chains [lrange $tour $first $last]
+foreach first [lrange $cuts 0 end-1] last [lrange $cuts 1 end] count $counts {
+  set length [expr {$last - $first}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [lrange $tour [expr {$first + $chain * $length / $count}] [expr {$first + ($chain + 1) * $length / $count - 1}]]
+  }
 }
 
 # A hop over the limit inside one clock domain would need a lockup latch that the rules allow only between
@@ -568,5 +832,11 @@ foreach length $lengths {
 }
 puts [format "scan chains: %d, flops %d, lengths %s, lockup latches %d, longest hop within a clock %.1f um" \
   $scan_chains $flop_count [lsort -integer -unique $lengths] $lockups $longest]
+
+# Scan flops stay where the chains were ordered: the repairs and legalization of the later stages moved some
+# at the top by up to 10 um, past the hop limit.
+foreach flop $flops {
+  [lindex $flop 0] setPlacementStatus FIRM
+}
 
 save_checkpoint 5_scan_stitch 1
