@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_checkpoint 9_route
+load_checkpoint 10_eco
 write_def $build_dir/final.def
-file copy -force $build_dir/9_route.v $build_dir/final.v
+file copy -force $build_dir/10_eco.v $build_dir/final.v
 
 # GDS from the final DEF
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]

@@ -9,7 +9,7 @@ if {![dict exists $view_names $corner]} {
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-load_checkpoint 9_route
+load_checkpoint 10_eco
 read_timing_libraries $corner
 
 # The driving cell of the clock port would be counted into every arc of the view, so the ports get none.
@@ -17,7 +17,7 @@ set ::env(PORT_DRIVERS) 0
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build_dir/9_route.spef
+read_spef $build_dir/10_eco.spef
 
 set view [dict get $view_names $corner]
 write_timing_model -library_name ${design}_$view $view_dir/${design}_$view.lib
