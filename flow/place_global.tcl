@@ -59,6 +59,97 @@ if {[info exists result_stage_cells]} {
 }
 
 global_placement -timing_driven -density $place_density
+
+# Cells left over a block
+# Global placement leaves some hundred cells over the partitions, and legalization then takes each to the
+# nearest rows, often on the side away from its nets: at the top, u_part0's response registers went to the
+# channel under it, whose tracks u_part1's buses need. Each such cell moves first to just outside the block's
+# edge that faces the centre of the pins on its nets.
+proc net_centre {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set block [ord::get_db_block]
+set blocks {}
+foreach inst [block_macros] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set lifted 0
+set outside [dbu [expr {$macro_halo + 0.5}]]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $blocks {
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set centre [net_centre $inst]
+    if {$centre eq ""} {
+      set centre [list $x $y]
+    }
+    lassign $centre cx cy
+    # Distance from the centre to each edge, the edge the centre lies beyond counting as nearest
+    set sides [list \
+      west [expr {$cx - [$box xMin]}] east [expr {[$box xMax] - $cx}] \
+      south [expr {$cy - [$box yMin]}] north [expr {[$box yMax] - $cy}]]
+    set side ""
+    set nearest 1e30
+    foreach {name distance} $sides {
+      if {$distance < $nearest} {
+        set side $name
+        set nearest $distance
+      }
+    }
+    set new_x [expr {min(max($cx, [$box xMin]), [$box xMax])}]
+    set new_y [expr {min(max($cy, [$box yMin]), [$box yMax])}]
+    switch $side {
+      west { set new_x [expr {[$box xMin] - $outside - [[$inst getMaster] getWidth]}] }
+      east { set new_x [expr {[$box xMax] + $outside}] }
+      south { set new_y [expr {[$box yMin] - $outside - [[$inst getMaster] getHeight]}] }
+      north { set new_y [expr {[$box yMax] + $outside}] }
+    }
+    $inst setLocation [expr {round($new_x)}] [expr {round($new_y)}]
+    incr lifted
+    break
+  }
+}
+puts "cells moved off the blocks: $lifted"
+
 global_connect
 check_supplies
 

@@ -138,6 +138,8 @@ foreach {name window} $windows {
     >@ stdout 2>@ stderr
 }
 
-if {$overflow > 0} {
-  error "global route overflows on $overflow gcell edges; see $congestion_report"
+# Levels may leave the detailed router a few mild overflows (overflow_limit in their settings).
+set limit [expr {[info exists overflow_limit] ? $overflow_limit : 0}]
+if {$overflow > $limit} {
+  error "global route overflows on $overflow gcell edges, more than $limit; see $congestion_report"
 }
