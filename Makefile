@@ -7,7 +7,7 @@
 #   LIB_DIR         build/lib, the kit's cell libraries decompressed (LVT, RVT and SLVT at SS, TT and FF)
 #   SDC_FILES       constraints/DESIGN.sdc
 #   SIGNOFF_MODE    func unless given; the constraints read it
-#   NUM_CORES       4
+#   NUM_CORES       6 for the partition and 10 for the top in layout (LAYOUT_THREADS_*), 4 elsewhere
 #   CORNER          SS, TT or FF, for abstract only
 # Constraints also read PORT_DRIVERS (0 leaves out the ports' driving cells, for timing views) and, at the top,
 # PARTITION_CORNERS (the number of corners of the partition's views, 3 unless given; 1 derates them as typical
@@ -24,6 +24,7 @@
 #   cts             7_cts.odb and .def
 #   route_global    8_route_global.odb
 #   route_detail    9_route.odb, .def, .v and .spef
+#   eco             10_eco.odb, .def, .v and .spef: the last timing repairs on the routed database
 #   finish          final.def, final.v and final.gds
 #   views           views/hj_partition.lef and views/hj_partition_slow, _typical and _fast.lib, from the routed
 #                   partition (partition only)
@@ -43,7 +44,7 @@ NUM_CORES := 4
 SIGNOFF_MODE ?= func
 MODES := func shift capture bist
 LEVELS := hj_partition hj_engine
-STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail finish
+STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts route_global route_detail eco finish
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -73,8 +74,11 @@ partition_views := $(view_dir)/hj_partition.lef $(addprefix $(view_dir)/hj_parti
 block_views = $(if $(filter hj_engine,$(1)),$(partition_views))
 block_slow_view = $(if $(filter hj_engine,$(1)),$(wildcard $(view_dir)/hj_partition_slow.lib))
 
+# Layout runs use a fixed thread count for each level, so that they repeat exactly.
+LAYOUT_THREADS_hj_partition := 6
+LAYOUT_THREADS_hj_engine := 10
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
-  SDC_FILES=constraints/$(1).sdc SIGNOFF_MODE=$(SIGNOFF_MODE) NUM_CORES=$(NUM_CORES)
+  SDC_FILES=constraints/$(1).sdc SIGNOFF_MODE=$(SIGNOFF_MODE) NUM_CORES=$(LAYOUT_THREADS_$(1))
 
 sdc_files = $(wildcard constraints/common.sdc constraints/$(1).sdc)
 stage_scripts = $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views abstract))
@@ -116,15 +120,16 @@ $(eval $(call stage,place_detail,6_place_detail.odb,5_scan_stitch.odb))
 $(eval $(call stage,cts,7_cts.odb,6_place_detail.odb))
 $(eval $(call stage,route_global,8_route_global.odb,7_cts.odb))
 $(eval $(call stage,route_detail,9_route.odb,8_route_global.odb))
-$(eval $(call stage,finish,final.def,9_route.odb))
+$(eval $(call stage,eco,10_eco.odb,9_route.odb))
+$(eval $(call stage,finish,final.def,10_eco.odb))
 
 # The top is laid out around the partition's views, and its GDS takes in the partition's.
 $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail 7_cts 8_route_global \
-  9_route final,$(eval build/hj_engine/$(stage).$(if $(filter final,$(stage)),def,odb).hash: $(call block_views,hj_engine)))
+  9_route 10_eco final,$(eval build/hj_engine/$(stage).$(if $(filter final,$(stage)),def,odb).hash: $(call block_views,hj_engine)))
 build/hj_engine/final.def.hash: build/hj_partition/final.def
 
 # Partition views for the top, one corner a session
-build/hj_partition/views.hash: build/hj_partition/9_route.odb FORCE
+build/hj_partition/views.hash: build/hj_partition/10_eco.odb FORCE
 	$(call stamp,$< flow/views.tcl $(call flow_shared,hj_partition) $(call sdc_files,hj_partition),$(SIGNOFF_MODE))
 
 $(view_dir)/hj_partition_%.lib: build/hj_partition/views.hash | $(LIB_STAMP)
@@ -149,7 +154,7 @@ abstract: hj_partition-abstract
 # Targets by level and stage
 stage_results := synth:synth.v floorplan:1_floorplan.odb pdn:2_pdn.odb scan_swap:3_scan_swap.odb \
   place_global:4_place_global.odb scan_stitch:5_scan_stitch.odb place_detail:6_place_detail.odb cts:7_cts.odb \
-  route_global:8_route_global.odb route_detail:9_route.odb finish:final.def
+  route_global:8_route_global.odb route_detail:9_route.odb eco:10_eco.odb finish:final.def
 $(foreach level,$(LEVELS),$(foreach pair,$(stage_results),\
   $(eval .PHONY: $(level)-$(word 1,$(subst :, ,$(pair))))\
   $(eval $(level)-$(word 1,$(subst :, ,$(pair))): build/$(level)/$(word 2,$(subst :, ,$(pair))))))
@@ -235,25 +240,39 @@ $(addsuffix -floorplan-check,$(LEVELS)): %-floorplan-check: build/%/6_place_deta
 $(addsuffix -targets,$(LEVELS)): %-targets: build/%/6_place_detail.odb
 	scripts/check_targets.sh build/$*/6_place_detail.def
 
-# Flat timing of the routed top with its partitions, every mode at SS and FF, with the clk skew across both levels
+# Flat timing of the routed top with its partitions, every mode at SS and FF, with the clk skew across both levels,
+# on the netlists and parasitics of both levels' last whole sign-off runs
 .PHONY: flat-timing
-flat-timing: build/hj_engine/9_route.odb build/hj_partition/9_route.odb | $(LIB_STAMP)
+flat-timing: | $(LIB_STAMP)
 	@failed=0; \
 	for mode in $(MODES); do for corner in SS FF; do \
 	  SIGNOFF_MODE=$$mode CORNER=$$corner LIB_DIR=$(LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TOP_NETLIST=build/hj_engine/9_route.v TOP_SPEF=build/hj_engine/9_route.spef \
-	  PARTITION_NETLIST=build/hj_partition/9_route.v PARTITION_SPEF=build/hj_partition/9_route.spef \
+	  TOP_NETLIST=build/signoff/hj_engine/layout/final.v TOP_SPEF=build/signoff/hj_engine/parasitics/$$corner.spef \
+	  PARTITION_NETLIST=build/signoff/hj_partition/layout/final.v \
+	  PARTITION_SPEF=build/signoff/hj_partition/parasitics/$$corner.spef \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/hj_engine/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^flat ' build/hj_engine/flat_$${mode}_$$corner.log || { echo "flat $$mode $$corner: FAIL, no result"; failed=1; }; \
 	done; done; \
 	exit $$failed
+
+# Static drop at the design point, on the power table of each level's last whole sign-off run
+.PHONY: ir-design-point $(addprefix ir-design-point-,$(LEVELS))
+ir-design-point: $(addprefix ir-design-point-,$(LEVELS))
+$(addprefix ir-design-point-,$(LEVELS)): ir-design-point-%: build/%/10_eco.odb | $(LIB_STAMP)
+	$(call level_env,$*) $(LAYOUT) scripts/ir_design_point.tcl 2>&1 | tee build/$*/ir_design_point.log; \
+	  exit $${PIPESTATUS[0]}
+
+# The top's bump feed points for the sign-off drop analysis, from its final database (committed)
+.PHONY: bump-sources
+bump-sources: build/hj_engine/10_eco.odb | $(LIB_STAMP)
+	$(call level_env,hj_engine) DB=$< BUMPS_TOML=signoff/hj_engine.bumps.toml $(LAYOUT) scripts/bump_sources.tcl
 
 # Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks
 .PHONY: signoff
 signoff: build/hj_partition/final.def hj_partition-views build/hj_engine/final.def
 	signoff run -j $(NUM_CORES) signoff/hj_partition.toml
 	signoff run -j $(NUM_CORES) signoff/hj_engine.toml
-	$(MAKE) --no-print-directory flat-timing scan-shift reset-x $(addsuffix -targets,$(LEVELS)) \
+	$(MAKE) --no-print-directory flat-timing ir-design-point scan-shift reset-x $(addsuffix -targets,$(LEVELS)) \
 	  $(addsuffix -floorplan-check,$(LEVELS))
 
 versions:

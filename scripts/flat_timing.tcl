@@ -33,6 +33,17 @@ foreach partition {u_part0 u_part1 u_part2 u_part3} {
 read_sdc constraints/hj_engine.sdc
 set_propagated_clock [all_clocks]
 
+# Inside the partitions the BIST select is held on their own mode register, as their constraints hold it.
+if {$bist_select ne "-"} {
+  set select_pins [get_pins -quiet {u_part*/u_bist.mode_q$*/QN}]
+  set select_value [expr {!$bist_select}]
+  if {![llength $select_pins]} {
+    set select_pins [get_pins {u_part*/u_bist.mode_q*/Q}]
+    set select_value $bist_select
+  }
+  set_case_analysis $select_value $select_pins
+}
+
 # The partitions' macros carry the same derate for a typical-only view as the top's.
 foreach macro {fakeram_256x128 fakeram_256x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
