@@ -226,6 +226,15 @@ The partition's pins sit on its north edge toward the east end. ``u_part0`` and 
 
 Partitions route on M1 to M6 with supply pins on M6. The top routes signals up to M7, and M8 and M9 carry power from bumps on a 50 um array over the whole outline.
 
+The result pins lie on the south edge under ``u_part2``, straight below the result queue. The output and skid registers of the result stream, with the cells that drive the pins, stand in the corridor between the queue and the pins, so that each result net drops to its pin on M7 over the partition.
+
+Outline
+~~~~~~~
+
+The partition's outline follows from its 53% utilization. Its standard cells take 1,609.9 um2 once every flop is counted as the scan flop that replaces it, its eight macros 8,426.9 um2 and its 2,658 tap and end cells the rest. The core's height comes from the total over 0.53 at an aspect ratio of 0.966, and is at least the macro columns, the 12 um request strip above them and a halo. It is rounded up to 2.16 um, the step that keeps the macros' pins on the M4 tracks. The width follows from the same area, and the outline adds a 1.08 um margin on each side and is rounded to 0.432 um. The result is 133.92 x 146.88 um (19,670 um2), at a utilization of 0.530 as the sign-off command counts it.
+
+The top's outline follows from the partition's. Its width holds three partitions, two channels of 10.8 um and a 2.16 um edge on each side, 427.68 um. The notch starts 2.16 um, a partition and a 20 um corridor above the south edge, rounded up to 2.16 um, at 170.64 um, and the height is twice that, 341.28 um. The notch is the north-east quarter, 213.84 x 170.64 um. The die area is 427.68 x 341.28 um less the notch, 109,469 um2.
+
 Sizes and margins
 -----------------
 
