@@ -220,7 +220,7 @@ Each engine reports, per cycle, its lowest failing macro with address and lowest
 Floorplan and clocking
 ----------------------
 
-The top outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Partitions ``u_part1``, ``u_part2`` and ``u_part3`` stand in a row along the south edge, and ``u_part0`` above ``u_part1``, with channels of 12 um or less between them. The top's logic and its eight register-file macros fill the hub column between ``u_part0`` and the notch and the strip above ``u_part0``, which reaches the west edge for the ingress and the north edge for APB, TAP and scan. The strip between ``u_part2``, ``u_part3`` and the notch is a wider corridor that carries the request and response buses around the notch.
+The top outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Partitions ``u_part1``, ``u_part2`` and ``u_part3`` stand in a row along the south edge, and ``u_part0`` above ``u_part1``, with channels of 11.88 um between them. The top's logic and its eight register-file macros fill the hub column between ``u_part0`` and the notch and the strip above ``u_part0``, which reaches the west edge for the ingress and the north edge for APB, TAP and scan. The strip between ``u_part2``, ``u_part3`` and the notch is a wider corridor that carries the request and response buses around the notch.
 
 The partition's pins sit on its north edge toward the east end. ``u_part0`` and ``u_part1`` are placed as drawn and ``u_part2`` and ``u_part3`` are mirrored (FN), so every pin group faces the hub or the corridor. ``u_part1``'s pins face ``u_part0`` across a 12 um channel that cannot carry all of its nets sideways, so part of its buses, the response at least, comes down over ``u_part0`` on M7. The result stream runs from the hub to the south-edge pins on M7, with its output registers placed for the 500 ps budget.
 
@@ -233,7 +233,7 @@ Outline
 
 The partition's outline follows from its 53% utilization. Its standard cells take 1,609.9 um2 once every flop is counted as the scan flop that replaces it, its eight macros 8,426.9 um2 and its 2,658 tap and end cells the rest. The core's height comes from the total over 0.53 at an aspect ratio of 0.966, and is at least the macro columns, the 12 um request strip above them and a halo. It is rounded up to 2.16 um, the step that keeps the macros' pins on the M4 tracks. The width follows from the same area, and the outline adds a 1.08 um margin on each side and is rounded to 0.432 um. The result is 133.92 x 146.88 um (19,670 um2), at a utilization of 0.530 as the sign-off command counts it.
 
-The top's outline follows from the partition's. Its width holds three partitions, two channels of 10.8 um and a 2.16 um edge on each side, 427.68 um. The notch starts 2.16 um, a partition and a 20 um corridor above the south edge, rounded up to 2.16 um, at 170.64 um, and the height is twice that, 341.28 um. The notch is the north-east quarter, 213.84 x 170.64 um. The die area is 427.68 x 341.28 um less the notch, 109,469 um2.
+The top's outline follows from the partition's. Its width holds three partitions, two channels of 11.88 um and a 2.16 um edge on each side, 429.84 um. The channels are the widest under the 12 um limit once a mirrored partition moves 24 nm onto the routing tracks. The notch starts 2.16 um, a partition and a 26 um corridor above the south edge, rounded up to 2.16 um, at 177.12 um, and the height is twice that, 354.24 um. The notch is the north-east quarter, 215.14 x 177.12 um, from x = 214.70 um, the half width rounded down to 0.432 um. The die area is 429.84 x 354.24 um less the notch, 114,162 um2.
 
 Sizes and margins
 -----------------
