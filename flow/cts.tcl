@@ -194,6 +194,34 @@ foreach entry $memory_clock_pins {
   puts $file [format "  %-40s %-8s %6.1f ps off" [get_full_name $pin] $best $best_gap]
 }
 close $file
+
+# Scan clocks in phase
+# In shift the tester drives every scan clock in phase with clk, and the functional paths between them are
+# timed for hold. Each other scan clock gets buffers at its port until its mean latency at SS comes within
+# 25 ps of clk's: pclk's tree ended 400 ps before clk's, and the APB paths into clk missed hold by 196 ps in
+# shift.
+set core [$block getCoreArea]
+foreach clock [lrange $scan_clocks 1 end] {
+  set bterm [$block findBTerm $clock]
+  lassign [$bterm getFirstPinLocation] found x y
+  set location [list [microns [expr {min(max($x, [$core xMin]), [$core xMax])}]] \
+    [microns [expr {min(max($y, [$core yMin]), [$core yMax])}]]]
+  set target [expr {[mean_clock_arrival clk SS] - 25}]
+  set added 0
+  while {[mean_clock_arrival $clock SS] < $target} {
+    if {$added == 60} {
+      error "$clock stays [format %.1f [expr {$target + 25 - [mean_clock_arrival $clock SS]}]] ps ahead of clk after $added buffers"
+    }
+    set name ${clock}_delay_$added
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name \
+      -net_name $name -location $location
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "%s: %d buffers at its port, mean latency %.1f ps against clk's %.1f ps at SS" $clock $added \
+    [mean_clock_arrival $clock SS] [mean_clock_arrival clk SS]]
+}
+
 detailed_placement
 read_test_constraints
 estimate_parasitics -placement

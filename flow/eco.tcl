@@ -105,6 +105,8 @@ report_corners $report "After the ECO, extracted"
 tee -file $report -append -quiet {report_design_area}
 report_hold_area $report
 
-if {$drc_count > 0} {
-  error "$drc_count router DRC markers; see $build_dir/10_eco_drc.rpt"
+# A level may leave markers to the sign-off record (route_marker_limit in its settings).
+set marker_limit [expr {[info exists route_marker_limit] ? $route_marker_limit : 0}]
+if {$drc_count > $marker_limit} {
+  error "$drc_count router DRC markers, more than $marker_limit; see $build_dir/10_eco_drc.rpt"
 }

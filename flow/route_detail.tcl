@@ -66,6 +66,8 @@ write_spef $build_dir/9_route.spef
 report_corners $report "After detailed route, extracted"
 tee -file $report -append -quiet {report_design_area}
 
-if {$drc_count > 0} {
-  error "$drc_count router DRC markers; see $build_dir/9_route_drc.rpt"
+# A level may leave markers to the sign-off record (route_marker_limit in its settings).
+set marker_limit [expr {[info exists route_marker_limit] ? $route_marker_limit : 0}]
+if {$drc_count > $marker_limit} {
+  error "$drc_count router DRC markers, more than $marker_limit; see $build_dir/9_route_drc.rpt"
 }

@@ -53,16 +53,20 @@ estimate_parasitics -global_routing
 report_corners $report "After global route"
 
 # Repairs on the global routes
+# A level may leave its repairs to the ECO stage (global_route_repairs 0): at the top they took the overflow
+# from 1,776 to 10,855, chasing a clock tree whose global routes read up to 300 ps slower than its estimate.
 global_route -start_incremental
-repair_design
-repair_timing -setup
-# Delay cells serve hold repair alone: as buffers on late paths they are slow.
-unset_dont_use {HB*}
-# At the top, ends that still meet the margin are left alone: padding them again after the tree's repair
-# added over 3,000 cells there.
-set hold_scope [expr {$design eq "hj_engine" ? "-hold_missed_only" : ""}]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_scope
-set_dont_use {HB*}
+if {![info exists global_route_repairs] || $global_route_repairs} {
+  repair_design
+  repair_timing -setup
+  # Delay cells serve hold repair alone: as buffers on late paths they are slow.
+  unset_dont_use {HB*}
+  # At the top, ends that still meet the margin are left alone: padding them again after the tree's repair
+  # added over 3,000 cells there.
+  set hold_scope [expr {$design eq "hj_engine" ? "-hold_missed_only" : ""}]
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_scope
+  set_dont_use {HB*}
+}
 
 # Port buffers
 # Every port but the clocks meets a buffer or an inverter. This comes after the repairs, which remove buffers on
