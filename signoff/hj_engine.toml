@@ -1,5 +1,6 @@
 # hj_engine, the top of Bourree-HJ, with four placed copies of hj_partition
-include = "signoff/hj_engine.limits.toml"
+# The bump feed points are generated from the top's grid (make bump-sources).
+include = ["signoff/hj_engine.limits.toml", "signoff/hj_engine.bumps.toml"]
 design = "designs/hj_engine.json"
 patience = 4
 
