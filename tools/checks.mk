@@ -14,8 +14,8 @@ CELL_MODEL_FILES := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.
 
 .PHONY: scan-shift reset-x
 
-# Scan shift through all 40 chains of the stitched netlists
-SCAN_STAGE ?= 6_place_detail
+# Scan shift through all 40 chains of the final netlists (SCAN_STAGE=6_place_detail for the placed ones)
+SCAN_STAGE ?= 10_eco
 SCAN_TOP_DB ?= build/hj_engine/$(SCAN_STAGE).odb
 SCAN_PARTITION_DB ?= build/hj_partition/$(SCAN_STAGE).odb
 SCAN_TOP_CHAINS ?= build/hj_engine/scan_chains.txt
