@@ -30,6 +30,8 @@ foreach partition {u_part0 u_part1 u_part2 u_part3} {
   read_spef -path $partition $::env(PARTITION_SPEF)
 }
 
+# The port budgets count from the clocks' mean arrival, which needs the propagated tree.
+set ::clock_tree_built 1
 read_sdc constraints/hj_engine.sdc
 set_propagated_clock [all_clocks]
 
@@ -51,10 +53,11 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 }
 
 # Slack
-set setup_wns [sta::worst_slack_cmd max]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_wns [sta::worst_slack_cmd min]
-set hold_tns [sta::total_negative_slack_cmd min]
+# The timer returns seconds; the report is in ps.
+set setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+set setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]
+set hold_tns [expr {1e12 * [sta::total_negative_slack_cmd min]}]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
