@@ -271,3 +271,8 @@ Sizes and margins
    * - power for the drop check
      - at least 100 mW
      - 1.25 x the greater of the probe workload and BIST (40 macros x 2.0 mW)
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f00ff41, the last change to rtl/. Both levels were laid out and signed off from it (runs/signoff-partition-3.rst and runs/signoff-top-1.rst). From here on an RTL change needs a reason from a report, a review or a failing test, and each such change names that reason in its commit.

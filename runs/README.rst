@@ -66,5 +66,25 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 2,544
      - not run
      - not recorded
+   * - signoff-partition-3
+     - 42a165d
+     - hj_partition
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 1,747
+   * - route-top-1
+     - 45526d3
+     - hj_engine
+     - ECO and GDS
+     - +39.3 (router's extraction)
+     - 0
+     - +2.4 (FF)
+     - 1,656
+     - 790 router markers
+     - 4,526
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, and partition-fixes-trial.rst (a trial build outside the main flow, not in the table).
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst and signoff-top-1.rst. Short excerpts of the sign-off logs are in signoff/.

@@ -62,11 +62,15 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
 # Spread of clk arrival over every flop clocked by clk, through both levels
+# A register whose clock the mode's case analysis stops has no arrival (an infinite one), and is left out.
 set arrivals {}
+set stopped 0
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
     lappend arrivals $arrival
+  } else {
+    incr stopped
   }
 }
 if {![llength $arrivals]} {
@@ -80,6 +84,6 @@ set failed 0
 if {$setup_wns < 0 || $hold_wns < 0 || $skew > $skew_limit} {
   set failed 1
 }
-puts [format "flat %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), clk skew %.1f ps over %d flops: %s" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $skew [llength $arrivals] [expr {$failed ? "FAIL" : "pass"}]]
+puts [format "flat %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), clk skew %.1f ps over %d flops (%d without a clock in this mode): %s" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $skew [llength $arrivals] $stopped [expr {$failed ? "FAIL" : "pass"}]]
 exit $failed
