@@ -41,7 +41,7 @@ The project's own checks on the same layout:
    * - check
      - result
    * - flat timing, both levels' netlists and parasitics (``make flat-timing``)
-     - setup passes in every mode at SS and FF (+68.0 ps in func at SS); hold misses on the ingress ports by 6.5 ps at SS and 16.4 ps at FF in func and capture; clk skew across both levels 96.2 ps at SS and 80.1 ps at FF over 16,555 registers (limit 100 ps)
+     - setup passes in every mode at SS and FF (+68.0 ps in func at SS); hold misses on the ingress ports by 6.5 ps at SS and 16.4 ps at FF in func, capture and bist, and passes in shift (+0.4 ps at FF); clk skew across both levels 96.2 ps at SS and 80.1 ps at FF over 16,555 registers (limit 100 ps); lines in signoff/flat-timing-1.log
    * - drop at the design point (``make ir-design-point``)
      - fails: 4.79% on VDD and 3.03% on VSS at 218.2 mW (1.25 x the 174.5 mW probe power, which is above the 119.7 mW of BIST), limit 2.5%; report in signoff/hj_engine-ir-design-point.rpt
    * - scan shift simulation
