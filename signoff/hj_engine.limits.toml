@@ -92,3 +92,9 @@ max = 18
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# Outline at RTL freeze: the L's bounding rectangle, 429.84 x 354.24 um, set by four
+# partitions at 53% utilization, channels of at most 12 um and the corridor under the notch
+[[goal]]
+figure = "die_area_um2"
+max = 152300

@@ -22,3 +22,8 @@ name = "clk"
 modes = ["func", "capture", "bist"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 133.92 x 146.88 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19700
