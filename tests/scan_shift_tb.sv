@@ -79,8 +79,9 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
-  // Chain lengths and patterns
+  // Chains as the definition file gives them, and their patterns
   int length [CHAINS];
+  bit inverting [CHAINS];
   bit pattern [CHAINS][MAX_LENGTH + 1024];
   int errors [CHAINS];
   int checked [CHAINS];
@@ -94,15 +95,59 @@ module scan_shift_tb;
     return state[0];
   endfunction
 
+  // Only the chain lines are read here: port, length and whether scan_out carries the complement.
+  task automatic read_definitions();
+    string path;
+    string line;
+    string in_port;
+    string out_port;
+    int file;
+    int number;
+    int chain_length;
+    int lockups;
+    int chain_inverting;
+    int found;
+    bit seen [CHAINS];
+    if (!$value$plusargs("chains=%s", path)) begin
+      $fatal(1, "SCAN FAIL: no +chains definition file");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "SCAN FAIL: cannot open %s", path);
+    end
+    found = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 6 || line.substr(0, 5) != "chain ") begin
+        continue;
+      end
+      if ($sscanf(line, "chain %d %s %s length %d lockups %d inverting %d", number, in_port, out_port, chain_length,
+                  lockups, chain_inverting) != 6 || number < 0 || number >= CHAINS || seen[number]) begin
+        $fatal(1, "SCAN FAIL: unreadable chain line in %s: %s", path, line);
+      end
+      if (in_port != $sformatf("scan_in[%0d]", number) || out_port != $sformatf("scan_out[%0d]", number)) begin
+        $fatal(1, "SCAN FAIL: chain %0d has ports %s and %s, not its own numbers", number, in_port, out_port);
+      end
+      if (chain_length < 1 || chain_length > MAX_LENGTH) begin
+        $fatal(1, "SCAN FAIL: chain %0d has length %0d", number, chain_length);
+      end
+      seen[number] = 1'b1;
+      length[number] = chain_length;
+      inverting[number] = chain_inverting != 0;
+      found++;
+    end
+    $fclose(file);
+    if (found != CHAINS) begin
+      $fatal(1, "SCAN FAIL: %0d chains in %s, expected %0d", found, path, CHAINS);
+    end
+  endtask
+
   initial begin
     logic [31:0] state;
     int failed;
     longest = 0;
     void'($value$plusargs("check_cycles=%d", check_cycles));
+    read_definitions();
     for (int k = 0; k < CHAINS; k++) begin
-      if (!$value$plusargs($sformatf("length_%0d=%%d", k), length[k]) || length[k] < 1 || length[k] > MAX_LENGTH) begin
-        $fatal(1, "SCAN FAIL: no valid +length_%0d", k);
-      end
       longest = length[k] > longest ? length[k] : longest;
       state = 32'h9e37_79b9 ^ (32'(k + 1) * 32'h0101_0101);
       for (int t = 0; t < MAX_LENGTH + 1024; t++) begin
@@ -124,7 +169,7 @@ module scan_shift_tb;
         bit expected;
         source = edge_index - length[k];
         if (source >= 0) begin
-          expected = pattern[k][source] ^ bit'(length[k] % 2);
+          expected = pattern[k][source] ^ inverting[k];
           checked[k]++;
           if (scan_out[k] !== expected) begin
             if (errors[k] < 4) begin
@@ -150,7 +195,7 @@ module scan_shift_tb;
 
     failed = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      $display("CHAIN %0d length %0d checked %0d errors %0d", k, length[k], checked[k], errors[k]);
+      $display("CHAIN %0d length %0d inverting %0d checked %0d errors %0d", k, length[k], inverting[k], checked[k], errors[k]);
       if (errors[k] != 0 || checked[k] < check_cycles) begin
         failed++;
       end
