@@ -3,6 +3,9 @@
 ifndef checkpoint_netlist
 include tools/tools.mk
 endif
+ifndef chain_definitions
+include scripts/chains.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 POPPY ?= poppy
@@ -14,16 +17,16 @@ CELL_MODEL_FILES := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.
 
 .PHONY: scan-shift reset-x
 
-# Scan shift through all 40 chains of the final netlists (SCAN_STAGE=6_place_detail for the placed ones)
+# Scan shift through all 40 chains of the final netlists (SCAN_STAGE=6_place_detail for the placed ones), with the
+# ports, lengths and polarities of the hand-off's chain definitions
 SCAN_STAGE ?= 10_eco
 SCAN_TOP_DB ?= build/hj_engine/$(SCAN_STAGE).odb
 SCAN_PARTITION_DB ?= build/hj_partition/$(SCAN_STAGE).odb
-SCAN_TOP_CHAINS ?= build/hj_engine/scan_chains.txt
-SCAN_PARTITION_CHAINS ?= build/hj_partition/scan_chains.txt
+SCAN_CHAIN_FILE ?= $(CHAIN_DIR)/hj_engine.chains
 SCAN_BUILD := $(CHECK_BUILD)/scan_shift
 
-scan-shift:
-	@for file in $(SCAN_TOP_DB) $(SCAN_PARTITION_DB) $(SCAN_TOP_CHAINS) $(SCAN_PARTITION_CHAINS); do \
+scan-shift: $(SCAN_CHAIN_FILE)
+	@for file in $(SCAN_TOP_DB) $(SCAN_PARTITION_DB) $(SCAN_CHAIN_FILE); do \
 	  test -f $$file || { echo "scan-shift: FAIL, no $$file"; exit 1; }; \
 	done
 	mkdir -p $(SCAN_BUILD)
@@ -33,11 +36,10 @@ scan-shift:
 	for vt in L SL; do \
 	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODEL_FILES) > $(SCAN_BUILD)/cells_$$vt.v; \
 	done
-	python3 scripts/scan_lengths.py $(SCAN_TOP_CHAINS) $(SCAN_PARTITION_CHAINS) > $(SCAN_BUILD)/lengths.f
 	printf '%s\n' $(abspath tests/scan_shift_tb.sv $(SCAN_BUILD)/hj_engine.v $(SCAN_BUILD)/hj_partition.v \
 	  $(sort $(wildcard models/*.v))) $(CELL_MODEL_FILES) $(CELL_MODEL_DIR)/empty.v \
 	  $(abspath $(SCAN_BUILD)/cells_L.v $(SCAN_BUILD)/cells_SL.v) > $(SCAN_BUILD)/files.f
-	$(POPPY) sim -f $(SCAN_BUILD)/files.f -f $(SCAN_BUILD)/lengths.f --top scan_shift_tb -nospecify \
+	$(POPPY) sim -f $(SCAN_BUILD)/files.f --top scan_shift_tb -nospecify +chains=$(abspath $(SCAN_CHAIN_FILE)) \
 	  --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(SCAN_BUILD)/cache \
 	  > $(SCAN_BUILD)/sim.log 2>&1; \
 	status=$$?; \
