@@ -57,7 +57,9 @@
       "tb/hj_ref_model.sv",
       "tb/hj_engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

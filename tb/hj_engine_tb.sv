@@ -6,6 +6,8 @@ module hj_engine_tb;
   import hj_pkg::*;
   import hj_ref_model_pkg::*;
 
+`include "bist_sequence.svh"
+
   typedef struct {
     logic [ROW_BITS-1:0] data;
     logic probe;
@@ -228,7 +230,7 @@ module hj_engine_tb;
   initial begin
     #7.3;
     forever begin
-      #10.0;
+      #(BIST_TCK_PERIOD_NS / 2.0);
       tck = ~tck;
     end
   end
@@ -732,14 +734,6 @@ module hj_engine_tb;
     tdo_value = tdo;
   endtask
 
-  task automatic tap_reset_by_tms();
-    logic unused;
-    repeat (5) begin
-      tap_step(1'b1, 1'b0, unused);
-    end
-    tap_step(1'b0, 1'b0, unused);
-  endtask
-
   task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured);
     logic unused;
     tap_step(1'b1, 1'b0, unused);
@@ -783,30 +777,95 @@ module hj_engine_tb;
     check(data[31:0] === IDCODE_VALUE, $sformatf("IDCODE %s reads %h, expected %h", when, data[31:0], IDCODE_VALUE));
   endtask
 
-  task automatic read_mbist_status(output logic [32:0] status);
+  // One phase of the BIST procedure, row by row, with the capture of its last scan and the falling edge in Update-DR
+  task automatic apply_bist_phase(input bist_phase_t phase, output logic [32:0] captured, output longint update_cycle);
+    bist_step_t step;
     logic [63:0] data;
+    logic [3:0] instruction_captured;
+    logic unused;
+    captured = '0;
+    update_cycle = 0;
+    foreach (BIST_SEQUENCE[i]) begin
+      step = BIST_SEQUENCE[i];
+      if (step.phase != phase) begin
+        continue;
+      end
+      case (step.operation)
+        TAP_RESET_PINS: begin
+          por_n = 1'b0;
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          trst_n = 1'b0;
+          #(step.count * BIST_TCK_PERIOD_NS);
+          por_n = 1'b1;
+          #3.3;
+          rst_n = 1'b1;
+          #1.7;
+          presetn = 1'b1;
+          #2.9;
+          trst_n = 1'b1;
+        end
+        TAP_TRST: begin
+          #3.0;
+          trst_n = 1'b0;
+          #(step.count * BIST_TCK_PERIOD_NS);
+          trst_n = 1'b1;
+        end
+        TAP_TMS_RESET: begin
+          repeat (step.count) begin
+            tap_step(1'b1, 1'b0, unused);
+          end
+        end
+        TAP_IDLE: begin
+          repeat (step.count) begin
+            tap_step(1'b0, 1'b0, unused);
+          end
+        end
+        TAP_IR: begin
+          tap_shift_ir(step.tdi[3:0], instruction_captured);
+          captured = 33'(instruction_captured);
+        end
+        default: begin
+          tap_shift_dr(int'(step.count), 64'(step.tdi), data, update_cycle);
+          captured = data[32:0];
+        end
+      endcase
+      if (step.check_tdo) begin
+        check(captured === step.tdo, $sformatf("%s: %s captured %h, expected %h", phase.name(), step.operation.name(),
+                                               captured, step.tdo));
+      end
+    end
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic [32:0] unused_capture;
+    longint unused_cycle;
+    apply_bist_phase(BIST_CLEAR, unused_capture, unused_cycle);
+  endtask
+
+  task automatic read_mbist_status(output logic [32:0] status);
     longint unused;
-    tap_instruction(IR_MBIST_STATUS);
-    tap_shift_dr(33, '0, data, unused);
-    status = data[32:0];
+    apply_bist_phase(BIST_READ, status, unused);
   endtask
 
   task automatic start_bist(output longint update_cycle);
-    logic [63:0] data;
-    tap_instruction(IR_MBIST_CTRL);
+    logic [32:0] captured;
+    longint unused;
+    apply_bist_phase(BIST_LOAD_CTRL, captured, unused);
     bist_closed = 1'b0;
     bist_reopened = 1'b0;
-    tap_shift_dr(1, 64'h1, data, update_cycle);
+    apply_bist_phase(BIST_START, captured, update_cycle);
     bist_requested = 1'b1;
-    check(data[0] === 1'b0, $sformatf("MBIST_CTRL captured %b, expected 0", data[0]));
   endtask
 
   task automatic wait_bist_done(output logic [32:0] status);
+    logic [32:0] unused_capture;
+    longint unused_cycle;
     int polls;
     polls = 0;
     read_mbist_status(status);
-    while (!(status[0] === 1'b1 && status[1] === 1'b0) && polls < 40) begin
-      wait_cycles(500);
+    while (!(status[0] === 1'b1 && status[1] === 1'b0) && polls < BIST_POLLS) begin
+      apply_bist_phase(BIST_WAIT, unused_capture, unused_cycle);
       read_mbist_status(status);
       polls++;
     end
@@ -892,22 +951,12 @@ module hj_engine_tb;
 
   // power-on: every reset low, then released one after another
   task automatic power_on();
-    logic unused;
-    por_n = 1'b0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    trst_n = 1'b0;
-    #100.0;
-    por_n = 1'b1;
-    #3.3;
-    rst_n = 1'b1;
-    #1.7;
-    presetn = 1'b1;
-    #2.9;
-    trst_n = 1'b1;
+    logic [32:0] unused_capture;
+    longint unused_cycle;
+    apply_bist_phase(BIST_POWER_ON, unused_capture, unused_cycle);
     wait_ready(200, "after power-on");
     checks_on = 1'b1;
-    tap_step(1'b0, 1'b0, unused);
+    apply_bist_phase(BIST_TO_IDLE, unused_capture, unused_cycle);
   endtask
 
   // builds then probes back to back with every row taken at once
@@ -1760,7 +1809,7 @@ module hj_engine_tb;
     // ten operations a word over the partitions' 256 words, plus the flush and the TAP crossing
     check(cycles >= 2560 && cycles <= 2700, $sformatf("BIST on an idle engine took %0d cycles, expected about 2600", cycles));
     read_mbist_status(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS after a clean run reads %h, expected DONE alone", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS after a clean run reads %h, expected DONE alone", status));
     apb_expect(ADDR_STATUS, 32'h0, "STATUS after BIST");
     start_traffic(100);
     wait_idle();
@@ -1790,7 +1839,7 @@ module hj_engine_tb;
     end
     wait_idle();
     read_mbist_status(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
     end_group();
 
     // Probes are spaced so that the result queue stands empty while later probes are still on their way to it.
@@ -1813,7 +1862,7 @@ module hj_engine_tb;
     use_stream(0, 1000);
     wait_idle();
     read_mbist_status(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
     end_group();
 
     // a second command during a run starts nothing
@@ -1834,7 +1883,7 @@ module hj_engine_tb;
     wait_cycles(4000);
     check(tready_low_cycles == low_before, "a second run started after the command given during a run");
     read_mbist_status(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
     end_group();
 
     // rst_n empties the owed rows that BIST waits for, and the run goes on
@@ -1865,7 +1914,7 @@ module hj_engine_tb;
     check(bist_reopen_cycle - core_release_cycle >= 2560,
           $sformatf("s_axis_tready rose %0d cycles after rst_n, before a BIST run could finish", bist_reopen_cycle - core_release_cycle));
     wait_bist_done(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
     check_config("after rst_n during BIST");
     check_counters("after rst_n during BIST");
     end_group();
@@ -1907,7 +1956,7 @@ module hj_engine_tb;
     check(bist_reopen_cycle - bist_close_cycle >= 2560,
           $sformatf("admission closed for only %0d cycles around a BIST run", bist_reopen_cycle - bist_close_cycle));
     wait_bist_done(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS reads %h, expected DONE alone", status));
     wait_idle();
     end_group();
 
@@ -1977,14 +2026,10 @@ module hj_engine_tb;
     if (saturate) begin
       tap_reset_by_tms();
     end else begin
-      #3.0;
-      trst_n = 1'b0;
-      #60.0;
-      trst_n = 1'b1;
-      tap_step(1'b0, 1'b0, data[0]);
+      apply_bist_phase(BIST_CLEAR_TRST, data[32:0], update_cycle);
     end
     read_mbist_status(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS after %s reads %h, expected DONE alone", saturate ? "Test-Logic-Reset" : "trst_n", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS after %s reads %h, expected DONE alone", saturate ? "Test-Logic-Reset" : "trst_n", status));
     end_group();
   endtask
 
@@ -2023,7 +2068,7 @@ module hj_engine_tb;
     wait_idle();
     check(tready_low_cycles == low_before, $sformatf("s_axis_tready was low for %0d cycles after the TAP reset", tready_low_cycles - low_before));
     read_mbist_status(status);
-    check(status === 33'h1, $sformatf("MBIST_STATUS after the TAP reset reads %h, expected DONE alone", status));
+    check(status === BIST_GOOD_STATUS, $sformatf("MBIST_STATUS after the TAP reset reads %h, expected DONE alone", status));
     tap_step(1'b0, 1'b0, data[0]);
     check_counters("after the TAP reset");
     end_group();
