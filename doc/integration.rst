@@ -1,0 +1,552 @@
+Bourree-HJ integration notes
+============================
+
+Bourree-HJ reaches the chip as one hard block, ``hj_engine``, with the four copies of ``hj_partition`` already placed inside it. Its outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Every signal pin sits on the west, south or north edge of the L, the supply comes from bumps straight above it on M9, and the chip sees three clocks, four resets and the test ports. These notes give what the chip team needs to place, power, clock and time the engine, and how its views are built and checked.
+
+Unless a figure names another run, layout figures are read from the layout that the whole sign-off runs signoff-partition-3 and signoff-top-1 judged (runs/). Its final DEFs are byte-identical to the copies that the hand-off views below were built from.
+
+Outline
+-------
+
+The origin is the south-west corner of the engine, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - x
+     - y
+   * - south-west
+     - 0
+     - 0
+   * - north-west
+     - 0
+     - 354.24
+   * - north-east of the hub
+     - 214.704
+     - 354.24
+   * - notch corner
+     - 214.704
+     - 177.12
+   * - east, above the corridor
+     - 429.84
+     - 177.12
+   * - south-east
+     - 429.84
+     - 0
+
+The notch is the rectangle from (214.704, 177.12) to (429.84, 354.24), 215.136 x 177.12 um. The bounding box is 429.84 x 354.24 um and the area of the L is 114,162 um2. The specification derives these sizes from the partition's outline, the 11.88 um channels and the 26 um corridor (Bourree-HJ specification, Outline).
+
+Inside the L the partitions are placed as follows. The two notch edges border the hub's register files and the corridor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+     - size (um)
+   * - ``u_part0``
+     - 2.16, 160.92
+     - R0
+     - 133.92 x 146.88
+   * - ``u_part1``
+     - 2.16, 2.16
+     - R0
+     - 133.92 x 146.88
+   * - ``u_part2``
+     - 147.96, 2.16
+     - MY
+     - 133.92 x 146.88
+   * - ``u_part3``
+     - 293.784, 2.16
+     - MY
+     - 133.92 x 146.88
+   * - staging register files (4)
+     - 144.72 to 196.128, 317.52
+     - R0
+     - 8.36 x 33.60 each
+   * - result queue register files (4)
+     - 144.72 to 196.128, 162.0
+     - R0
+     - 8.36 x 28.00 each
+
+Pins
+----
+
+Signal pins lie on three edges, grouped by interface. The table gives the span of the pins' positions along their edge. The M7 pins are 0.032 um wide and reach 0.069 um into the block, and the M4 pins are 0.024 um wide and reach 0.084 um in. The pins are taken from the final DEF (693 pins, the two supply nets included) and the hand-off LEF lists the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - ports
+     - layer
+     - span (um)
+     - pitch (um)
+   * - west
+     - ingress stream
+     - ``s_axis_tready``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tdata[255:0]``
+     - M4
+     - y = 317.34 to 342.11
+     - 0.096
+   * - south
+     - result stream
+     - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata[255:0]``
+     - M7
+     - x = 150.99 to 184.02
+     - 0.128
+   * - north
+     - scan
+     - ``scan_en``, ``scan_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
+     - M7
+     - x = 140.62 to 150.99
+     - 0.128
+   * - north
+     - TAP
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - M7
+     - x = 151.12 to 151.63
+     - 0.128
+   * - north
+     - clocks and resets
+     - ``clk``, ``rst_n``, ``por_n``, ``pclk``, ``presetn``
+     - M7
+     - x = 151.76 to 152.27
+     - 0.128
+   * - north
+     - APB
+     - ``paddr[11:0]``, ``psel``, ``penable``, ``pwrite``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``
+     - M7
+     - x = 152.40 to 162.64
+     - 0.128
+   * - over the L
+     - supply
+     - ``VDD``, ``VSS``
+     - M9
+     - straps over the whole L (Power)
+     -
+
+No pin lies on an edge of the notch. The result pins lie under ``u_part2`` because the result stage sits in the corridor above them (Bourree-HJ specification, Floorplan and clocking). ``m_axis_tdata[255:244]`` are driven to 0, as the interface has it, so their Liberty pins carry no timing arc. ``pwdata`` bits 6, 7 and 13 to 31 are read by no register.
+
+Power
+-----
+
+Bumps and rails
+~~~~~~~~~~~~~~~
+
+The bump array is being redesigned, so this section describes the committed feed points (signoff/hj_engine.bumps.toml, written by ``make bump-sources`` from scripts/bump_sources.tcl). A new array changes only the table below and the bump map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - bump size
+     - 16.0 x 16.0 um
+   * - bump pitch
+     - 50.0 um in x and y, centres at (25 + 50i, 25 + 50j)
+   * - rail assignment
+     - checkerboard, VDD where i + j is even, VSS where it is odd
+   * - bumps used
+     - those that lie wholly inside the L: 40, 20 VDD and 20 VSS
+   * - feed into the grid
+     - the M9 straps of the bump's net under it, at points every 2.0 um along each strap
+   * - M9 straps
+     - 1.6 um wide, 10.8 um pitch for each net, VDD and VSS interleaved
+   * - M8 straps
+     - 1.6 um wide, 10.8 um pitch for each net, joined to M9
+   * - supply of the drop figures
+     - 0.7 V, the nominal voltage of the TT Liberty
+
+The bump map below has north at the top. A dash marks a site whose bump would not lie wholly inside the L.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 25
+     - 75
+     - 125
+     - 175
+     - 225
+     - 275
+     - 325
+     - 375
+   * - 325
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 275
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 225
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The partitions are fed from the top's grid at their own M6 supply pins.
+
+Power and supply drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification splits the 3% static drop budget between the levels, whose drops add: 0.5% inside a partition and 2.5% in the top. The workload is the sign-off's probe workload from the testbench. BIST counts each of the 40 macros at 2.0 mW and every other cell at its workload power. The design point is 1.25 times the greater of the two, instance by instance, and is the figure the chip's grid should be sized for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - power, one partition
+     - drop in the partition (limit 0.5%)
+     - power, whole engine
+     - drop in the top (limit 2.5%)
+     - run
+   * - workload
+     - 28.7 mW (22.6 mW of it in the macros)
+     - 0.207% (1.45 mV)
+     - 174.5 mW, the partitions included
+     - 3.65% on VDD, 2.52% on VSS
+     - signoff-partition-3, signoff-top-1
+   * - BIST
+     - 22.1 mW
+     - not analysed
+     - 119.7 mW
+     - not analysed
+     - ``make ir-design-point`` on the layouts and power tables of signoff-partition-3 and signoff-top-1
+   * - design point
+     - 35.9 mW
+     - 0.269% on VDD and VSS (1.88 mV)
+     - 218.2 mW
+     - 4.79% on VDD (33.5 mV), 3.03% on VSS (21.2 mV)
+     - as above
+
+The top misses its share. Its worst drop is at the north-east corner of the hub beside the staging register files, whose nearest VDD bump of the checkerboard is 70 um away.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - mean insertion delay at the registers
+     - domain
+   * - ``clk``
+     - 1.0 ns, 10 ns in scan shift
+     - 465 ps at SS, 261 ps at FF (route-top-1)
+     - datapath, partitions, registers, BIST engines and failure record
+   * - ``pclk``
+     - 10 ns, driven in phase with ``clk`` in scan shift
+     - 456 ps at SS (route-top-1)
+     - APB side of the bridge
+   * - ``tck``
+     - 20 ns (50 MHz at most)
+     -
+     - TAP controller and its registers
+
+The three clocks are asynchronous to each other outside scan shift, and the engine crosses between them through its own two-flop synchronizers, so the chip needs no phase relation between them. In scan shift the tester drives ``pclk`` with ``clk``, in phase, because the chains pass between the two domains.
+
+Every reset is asynchronous at its port and synchronized inside the domain it serves, except that the TAP takes ``trst_n`` and ``por_n`` as asynchronous clears. The synchronizers need their clocks running, so a reset takes effect only while the clock it reaches runs. A reset must be held low for at least three cycles of the slowest clock it reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - held low at least
+     - what it does alone
+   * - ``por_n``
+     - 30 ns with ``clk`` and ``pclk`` running
+     - Resets everything, the BIST failure record and the BIST command toggle included. It is the only reset of the BIST engines.
+   * - ``rst_n``
+     - 3 ``clk`` cycles (3 ns, 30 ns in scan shift)
+     - Clears the datapath, rows in flight, tables, return buffer, staging and queue, registers, counters and row IDs. ``s_axis_tready`` and ``m_axis_tvalid`` fall after the second ``clk`` edge that sees it low. While it lasts, every APB access completes with ``PSLVERR``, no action and read data 0. A BIST run goes on and the failure record is kept.
+   * - ``presetn``
+     - 30 ns with ``pclk`` running
+     - Resets the APB side of the bridge. ``pready`` stays 0 and an open access is abandoned.
+   * - ``trst_n``
+     - 3 ns with ``clk`` running, for the failure record
+     - Resets the TAP at once and clears the failure record within three ``clk`` edges. It never starts or stops a BIST run, because the command toggle resets on ``por_n`` only.
+
+A typical power-on sequence is:
+
+#. Start ``clk`` and ``pclk`` with ``por_n``, ``rst_n``, ``presetn`` and ``trst_n`` low, and ``scan_mode`` and ``scan_en`` at 0.
+#. Hold them for at least 30 ns.
+#. Release ``trst_n`` and ``por_n`` with ``tck`` stopped, since both clear the TAP asynchronously.
+#. Release ``rst_n`` and ``presetn``. ``s_axis_tready`` may rise two ``clk`` edges after the first edge that sees ``rst_n`` high, and the first APB access after ``presetn`` rises completes normally.
+
+A reset of one domain alone leaves the others running. Rows accepted up to the second ``clk`` edge of ``rst_n`` and every result not yet transferred are lost, while APB accesses during it fail cleanly. A ``presetn`` alone loses only the open APB access. A ``trst_n`` alone loses only the BIST failure record.
+
+Port budgets
+------------
+
+The engine's constraints give each interface a share of its clock period outside the engine. The budgets count from the mean arrival of the clock at the engine's registers, as the sign-off takes them (``at_mean_arrival`` in the constraints), not from the clock pin. The chip's timing through the Liberty view counts from the pin instead, and the view's arcs hold the insertion delay. Uncertainty is 30 ps for setup and 8 ps for hold on every clock, and the derates are 5% on cells and nets and 10% on the macros, which have a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside the engine, max / min
+     - modes
+   * - ingress
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid`` (in), ``s_axis_tready`` (out)
+     - ``clk``
+     - 450 ps / 0
+     - func, capture, bist
+   * - result
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid`` (out), ``m_axis_tready`` (in)
+     - ``clk``
+     - 500 ps / 0
+     - func, capture, bist
+   * - APB
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata`` (in), ``prdata``, ``pready``, ``pslverr`` (out)
+     - ``pclk``
+     - 40% of the period, 4,000 ps / 0
+     - every mode
+   * - TAP
+     - ``tms``, ``tdi`` (in), ``tdo`` (out, from the falling edge)
+     - ``tck``
+     - 40% of the period, 8,000 ps / 0
+     - every mode
+   * - scan
+     - ``scan_in``, ``scan_en``, ``scan_mode`` (in), ``scan_out`` (out)
+     - ``clk``
+     - 40% of the period, 4,000 ps / 0 in shift. Outside shift ``scan_in`` is held at 0 and ``scan_out`` is not timed.
+     - shift
+   * - resets
+     - ``rst_n``, ``por_n``, ``trst_n``, ``presetn``
+     - none, asynchronous
+     - a path delay of 1,000 ps (10,000 ps in shift), for ``presetn`` 10,000 ps, and no hold check
+     - every mode
+
+The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every output drives 4 fF, or 8 fF on the result stream, whose consumer is farther away. A weaker driver or a heavier load than these eats into the budget.
+
+The partition's budgets stay inside the engine. Of each 1,000 ps cycle on its request, response and BIST ports the top takes 600 ps and the partition 400 ps, its own 30 ps of uncertainty included.
+
+Keep-outs toward the neighbouring engine
+----------------------------------------
+
+The notch belongs to the decompression engine. The top's LEF obstructs every layer from M1 to M9 over the L and nothing over the notch. The abstract as the router writes it obstructs the whole bounding box, so the hand-off script fits each obstruction to the outline's two rectangles, and the read-back fails if an obstruction reaches into the notch.
+
+A LEF block has a rectangular ``SIZE``, so a placer that checks overlaps by ``SIZE`` alone sees the neighbour in the notch as an overlap. The obstructions and the GDS are what count. The following holds along the two notch edges:
+
+- No pin lies on them.
+- No standard cell is placed within 1.08 um of them (the core margin).
+- The top's supply straps come closest to them as the table below gives. The kit asks 1.0 um between wires as long as these, so a wire of the neighbour on M8 or M9 that runs along a notch edge must keep the rest of that spacing inside the notch. The obstructions reach the edges.
+- The staging register files (y = 317.52 to 351.12 um) and the result queue register files (y = 162.0 to 190.0 um, across the level of the notch corner) stand 10.2 um west of the hub's east edge. The hub's worst supply drop is beside them, on VDD by the staging register files and on VSS by the notch corner.
+
+.. list-table:: Supply straps nearest the notch, from the final DEF
+   :header-rows: 1
+
+   * - layer
+     - to the hub's east edge (x = 214.704)
+     - to the corridor's north edge (y = 177.12)
+   * - M8
+     - 0.592 um
+     - 5.240 um
+   * - M9
+     - 2.224 um
+     - 1.000 um
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both levels into ``build/handoff/LEVEL/`` from the level's final database (``build/LEVEL/10_eco.odb``, ``final.gds`` and ``final.v``), then reads each view back. The rules are in scripts/handoff.mk, included at the end of the Makefile. ``make hj_partition-handoff`` and ``make hj_engine-handoff`` build one level, and the top's views need the partition's. Nothing under ``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - routed database
+     - ``LEVEL.odb``
+     - copy of ``10_eco.odb``
+   * - GDS
+     - ``LEVEL.gds``
+     - copy of ``final.gds``, which holds the partition's layout four times at the top
+   * - LEF
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` at the slow corner, obstructions fitted to the outline
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model``, one corner a session, from the functional constraints read with ``PORT_DRIVERS=0`` and the corner's SPEF
+   * - netlist
+     - ``LEVEL.v``
+     - copy of ``final.v``, with the scan chains
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the sign-off's extraction: the kit's ``rcx_patterns.rules``, with the via resistances of the kit's ``setRC.tcl`` set on the technology in ohms
+   * - SDC
+     - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - ``write_sdc`` after reading ``constraints/LEVEL.sdc`` in that mode, with the budgets' reference pins from the slow corner's SPEF
+
+Each session is run by the router, as the layout stages are, through scripts/handoff.tcl with ``HANDOFF_STEP`` set to ``corner``, ``mode`` or ``readback``. The ASAP7 kit has one set of extraction rules, so the three SPEFs hold the same parasitics. The top's routing still has shorts and an open net (signoff/pending), which the extraction reports net by net and extracts all the same, as the sign-off does. Without ``PORT_DRIVERS=0`` the clock port's driving cell would be counted into every arc of a view, and with several corners in one session every view would get the slow clock-to-output.
+
+The top's Liberty view holds its clock tree in its arcs and describes it in ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. Time it with propagated clocks, because with ideal clocks the timer takes the insertion delay out of the arcs again. Its setup and hold arcs already hold the 5% derates, and its clock-to-output arcs take them from a cell derate on the instance, as any cell's do.
+
+To time the top in OpenSTA as the read-back does:
+
+.. code-block:: tcl
+
+   read_liberty build/handoff/hj_partition/hj_partition_slow.lib
+   # ... the kit's SS cell libraries and the register files' Liberty
+   read_verilog build/handoff/hj_engine/hj_engine.v
+   link_design hj_engine
+   read_spef build/handoff/hj_engine/hj_engine_slow.spef
+   read_sdc build/handoff/hj_engine/hj_engine_func.sdc
+
+Read-back
+~~~~~~~~~
+
+Each view is read back by what takes it in, and each reading session leaves one verdict line in ``build/handoff/LEVEL/readback.log``:
+
+- The router reads the database, the LEF and the three Liberty views. It fails if the LEF's size, its pins or a Liberty view's pins differ from the database, or an obstruction reaches out of the outline.
+- The timer reads the netlist, each SPEF and each SDC: the functional mode at SS, TT and FF and the three test modes at SS. The top is linked to the partition's hand-off Liberty views. It fails on a read error or on a driver with loads and no parasitics. Slack is reported, not judged, since the sign-off judges it.
+- KLayout reads the GDS and fails unless its one top cell has the LEF's size, and unless the top holds the partition's layout.
+- scripts/compare_port_arcs.tcl compares the top's port slacks through its own Liberty view with flat timing of both levels' netlists and SPEFs at SS (scripts/port_timing.tcl, with zero budgets at every port). It fails where a port group differs by more than 10 ps, or where a port is timed on one side only.
+
+The hand-off views were built by the rules of scripts/handoff.mk on 2026-12-21 from copies of both levels' final databases (the layouts of signoff-partition-3 and signoff-top-1) and read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back
+     - hj_partition
+     - hj_engine
+   * - router: database, LEF, three Liberty views
+     - pass
+     - pass
+   * - timer: func at SS, setup / hold
+     - pass, +1.4 / +23.5 ps
+     - pass, +70.1 / -4.6 ps
+   * - timer: func at TT
+     - pass, +125.2 / +12.5 ps
+     - pass, +169.4 / -17.7 ps
+   * - timer: func at FF
+     - pass, +182.5 / +4.2 ps
+     - pass, +224.1 / -24.0 ps
+   * - timer: shift at SS
+     - pass, +787.7 / +22.9 ps
+     - pass, +408.4 / +12.1 ps
+   * - timer: capture at SS
+     - pass, +1.4 / +23.5 ps
+     - pass, +71.0 / -4.6 ps
+   * - timer: bist at SS
+     - pass, +1.4 / +23.5 ps
+     - pass, +71.0 / -4.6 ps
+   * - KLayout: GDS
+     - pass, 133.92 x 146.88 um
+     - pass, 429.84 x 354.24 um, the partition placed four times
+   * - port arcs of the top's view against flat timing at SS
+     -
+     - pass, worst group 6.4 ps (ingress setup), every group within 10 ps
+
+The hold misses at the top are those of the ingress ports that signoff/pending lists. The partition's setup margin is 1.4 ps on this extraction, at a compare stage's match register, against +4.0 ps in signoff-partition-3.
+
+.. list-table:: Port slack through the view less flat slack at SS, ps
+   :header-rows: 1
+
+   * - group
+     - ports
+     - timed
+     - setup
+     - hold
+   * - ingress
+     - 259
+     - 259
+     - -6.44 (``s_axis_tvalid``)
+     - -0.42
+   * - result
+     - 259
+     - 247
+     - +1.17
+     - -1.60
+   * - APB
+     - 81
+     - 60
+     - -0.75
+     - -6.06 (``psel``)
+   * - TAP
+     - 3
+     - 3
+     - -0.33
+     - +0.09
+   * - scan
+     - 82
+     - 82
+     - -5.77 (``scan_out[23]``)
+     - +3.52
+   * - resets
+     - 4
+     - 4
+     - -0.09
+     - not timed
+
+Open items
+----------
+
+These stand in signoff/pending and touch the integration:
+
+- The top's routing has 827 router markers, 29 shorts and 43 DRC markers in the sampled windows (signoff-top-1), most of them at the east end of the channel between ``u_part0`` and ``u_part1``, beside the staging register files and at the notch corner. The GDS and every view carry them until the next layout.
+- The top's static drop is 3.65% on VDD on the workload and 4.79% at the design point, against its 2.5% share, at the north-east corner of the hub. The bump array being redesigned is meant to close it.
+- Hold at FF misses by 22.8 ps on 198 ingress registers behind ``s_axis_tdata`` (signoff-top-1), and the flat timing of both levels misses it too. Until it is repaired the chip must not rely on a hold margin at the ingress ports.
+- Fifteen pins exceed the slew limit at SS, worst the ``scan_mode`` pins of ``u_part2`` and ``u_part3`` at 0.94 ns.
+- The top's row in runs/signoff.csv waits for its checks to pass.
+- The Makefile does not include scripts/handoff.mk yet, and ``make handoff`` has not run in the project's build folder while the layout there is being rebuilt. The views above were built and read back from copies of the databases.
