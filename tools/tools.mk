@@ -5,7 +5,7 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 
 # Runs one layout script: $(LAYOUT) flow/STAGE.tcl
-LAYOUT = laypnr -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit
 
 # Writes a checkpoint's netlist: $(call checkpoint_netlist,CHECKPOINT,NETLIST)
 checkpoint_netlist = CHECKPOINT=$(1) NETLIST=$(2) laypnr -exit scripts/checkpoint_netlist.tcl
