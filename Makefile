@@ -49,6 +49,7 @@ STAGES := floorplan pdn scan_swap place_global scan_stitch place_detail cts rout
 include tools/tools.mk
 -include tools/sim.mk
 include tools/checks.mk
+include scripts/chains.mk
 
 .PHONY: all synth $(STAGES) views abstract check check-sdc equivalence early lint versions ci clean FORCE
 all: $(addsuffix -finish,$(LEVELS))
@@ -82,7 +83,8 @@ level_env = DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DI
 
 sdc_files = $(wildcard constraints/common.sdc constraints/$(1).sdc)
 stage_scripts = $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views abstract))
-flow_shared = $(filter-out $(stage_scripts),$(sort $(wildcard flow/*.tcl flow/*.py))) $(wildcard flow/$(1).vars)
+flow_shared = $(filter-out $(stage_scripts),$(sort $(wildcard flow/*.tcl flow/*.py))) $(wildcard flow/$(1).vars) \
+  $(wildcard tools/layout_hooks.tcl)
 
 # $(call stamp,FILES,WORDS) writes the target only when the hash of the files and words differs from its own.
 define stamp
@@ -255,6 +257,14 @@ flat-timing: | $(LIB_STAMP)
 	done; done; \
 	exit $$failed
 
+# The ECO's last timing of each level against its last whole sign-off run, setup and hold by mode and corner
+.PHONY: timing-correlation
+timing-correlation:
+	@for level in $(LEVELS); do \
+	  echo "$$level"; \
+	  python3 scripts/timing_correlation.py build/$$level/10_eco.rpt build/signoff/$$level/report.json || exit 1; \
+	done
+
 # Static drop at the design point, on the power table of each level's last whole sign-off run
 .PHONY: ir-design-point $(addprefix ir-design-point-,$(LEVELS))
 ir-design-point: $(addprefix ir-design-point-,$(LEVELS))
@@ -273,15 +283,23 @@ signoff: build/hj_partition/final.def hj_partition-views build/hj_engine/final.d
 	signoff run -j $(NUM_CORES) signoff/hj_partition.toml
 	signoff run -j $(NUM_CORES) signoff/hj_engine.toml
 	$(MAKE) --no-print-directory flat-timing ir-design-point scan-shift reset-x $(addsuffix -targets,$(LEVELS)) \
-	  $(addsuffix -floorplan-check,$(LEVELS))
+	  $(addsuffix -floorplan-check,$(LEVELS)) timing-correlation
 
 versions:
 	@$(TOOL_VERSIONS)
 
-CI_CHECKS += lint check-sdc function hj_partition-equivalence hj_partition-place_global \
+# The test document's BIST steps against the bench's sequence
+.PHONY: test-doc
+test-doc:
+	python3 scripts/bist_steps.py --check doc/test.rst
+
+CI_CHECKS += lint test-doc check-sdc function hj_partition-equivalence hj_partition-place_global \
   hj_partition-equivalence-placed early hj_partition-floorplan-check hj_partition-targets reset-x
 ci test:
 	scripts/run_checks.sh $(CI_CHECKS)
 
 clean:
 	rm -rf build/hj_partition build/hj_engine build/ci
+
+# Hand-off views of both levels (make handoff)
+include scripts/handoff.mk

@@ -48,7 +48,9 @@ puts "memory clock pins taken off the tree: [llength $memory_clock_pins]"
 
 # Tree
 # The core clock may skew 100 ps across both levels: each tree gets a bound well inside it, routing's share
-# included. Sign-off allows 60 ps of clock slew at the typical corner, and the tree aims at 50 at SS.
+# included. Sign-off allows 60 ps of clock slew at the typical corner, and the tree aims at 50 at SS. At the
+# top, 25 ps in place of 40 cost 40 ps of setup after the tree and doubled the hold buffers (trial layout), and
+# the bound does not reach the registers behind clock gates, whose spread sets the skew.
 set max_skew [expr {$design eq "hj_partition" ? 30 : 40}]
 clock_tree_synthesis -max_skew $max_skew -max_slew 50
 tee -file $report -append {report_cts}
@@ -155,7 +157,11 @@ detailed_placement
 check_placement
 
 # Constraints again, now with the tree's latencies
+# The parasitics come first, because the port budgets count from the registers' mean clock arrival when the
+# constraints are read. Read before them, the ports' reference register was 90 ps early at SS, and the
+# repairs put 2,500 delay cells on the ingress ports (trial layout).
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_tree_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -195,6 +201,156 @@ foreach entry $memory_clock_pins {
 }
 close $file
 
+# Partition clock pins against the flops' mean
+# A partition's flops are clocked at its pin's arrival plus the insertion delay of its view, which the tree
+# builder balances only roughly, and the skew across both levels was 96 ps (flat timing on signoff-top-1). A
+# pin gets delay buffers in front of it while that sum lies more than half a buffer's delay (15 ps) ahead of
+# the flops' mean at SS, with the insertion delay taken midway between the view's minimum and maximum clock
+# tree paths at the pin's slew. Each partition's figure goes to the report.
+proc view_insertion_delay {lib_file pin_name slew} {
+  set channel [open $lib_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pin_line [lsearch -regexp $lines "^\\s*pin\\(\"?$pin_name\"?\\)"]
+  if {$pin_line < 0} {
+    error "$lib_file has no pin $pin_name"
+  }
+  set sum 0.0
+  foreach role {min_clock_tree_path max_clock_tree_path} {
+    set role_line [lsearch -start $pin_line -regexp $lines "timing_type : $role;"]
+    if {$role_line < 0} {
+      error "$lib_file gives no $role at pin $pin_name"
+    }
+    regexp {cell_rise\((\w+)\)} [lindex $lines [expr {$role_line + 1}]] -> template
+    regexp {values\("([^"]+)"\)} [lindex $lines [expr {$role_line + 2}]] -> values
+    set template_line [lsearch -regexp $lines "lu_table_template\\($template\\)"]
+    set index_line [lsearch -start $template_line -regexp $lines {index_1\(}]
+    regexp {index_1\("([^"]+)"\)} [lindex $lines $index_line] -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 2}]
+}
+
+estimate_parasitics -placement
+set partition_lib [lindex [dict get $block_libs SS] 0]
+set file [open $report a]
+puts $file "\nPartition clock pins against the flops' mean arrival at SS"
+foreach inst [block_macros] {
+  if {[[$inst getMaster] getName] in $macro_masters} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set location [list [microns $x] [expr {[microns $y] + 1.0}]]
+  set target [mean_clock_arrival clk SS]
+  set added 0
+  while 1 {
+    set slew [get_property $pin slew_max]
+    set arrival [expr {[rise_arrival $pin SS] + [view_insertion_delay $partition_lib clk $slew]}]
+    if {$arrival >= $target - 15 || $added == 12} {
+      break
+    }
+    set buffer ${name}_clock_delay_$added
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $buffer -net_name $buffer \
+      -location $location
+    estimate_parasitics -placement
+    incr added
+  }
+  puts $file [format "  %-10s %2d buffers, flops at %6.1f ps against %6.1f ps" $name $added $arrival $target]
+  if {$arrival < $target - 15} {
+    close $file
+    error "$name stays [format %.1f [expr {$target - $arrival}]] ps ahead of the flops' mean after $added buffers"
+  }
+}
+close $file
+
+# Boundary registers near the mean
+# The registers on the ports' and the partitions' paths time against the flops' mean: the ports' budgets count
+# from it, and the partitions' flops are brought to it. The ingress registers, at the far end of the tree,
+# took their clock 80 ps after the mean at SS in one trial layout, and their hold from the ports took two
+# delay cells each. Each leaf buffer that drives such registers is fed from the net of the tree above it
+# whose arrival brings them nearest the mean.
+proc tree_ancestors {net} {
+  set ancestors {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [[signal_mterm [$inst getMaster] INPUT] getName]] getNet]
+    lappend ancestors $net
+  }
+  return $ancestors
+}
+
+if {[info exists boundary_register_cells]} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk SS]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach {pattern offset} $boundary_register_cells {
+      if {![regexp $pattern $name]} {
+        continue
+      }
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [is_buffer [[$driver getInst] getMaster]]} {
+        dict set leaves [[$driver getInst] getName] [list [$driver getInst] [$inst findITerm CLK] $offset]
+      }
+      break
+    }
+  }
+  set file [open $report a]
+  puts $file "\nLeaf buffers of the boundary registers against the flops' mean arrival at SS ([format %.1f $mean] ps)"
+  dict for {name entry} $leaves {
+    lassign $entry leaf sink_iterm offset
+    set target [expr {$mean - $offset}]
+    set sink [get_pins [string map {\\ ""} "[[$sink_iterm getInst] getName]/CLK"]]
+    set input [$leaf findITerm [[signal_mterm [$leaf getMaster] INPUT] getName]]
+    set original [$input getNet]
+    set before [rise_arrival $sink SS]
+    set best $original
+    set best_gap [expr {abs($before - $target)}]
+    # Each net further up comes earlier, so the search stops once the registers come before their target.
+    if {$before > $target + 10} {
+      foreach candidate [tree_ancestors $original] {
+        $input disconnect
+        $input connect $candidate
+        estimate_parasitics -placement
+        set arrival [rise_arrival $sink SS]
+        if {abs($arrival - $target) < $best_gap} {
+          set best $candidate
+          set best_gap [expr {abs($arrival - $target)}]
+        }
+        if {$arrival < $target} {
+          break
+        }
+      }
+      $input disconnect
+      $input connect $best
+      estimate_parasitics -placement
+    }
+    puts $file [format "  %-24s target %6.1f ps, %6.1f ps before, %6.1f ps after, fed from %s" $name $target $before \
+      [rise_arrival $sink SS] [$best getName]]
+  }
+  close $file
+}
+
 # Scan clocks in phase
 # In shift the tester drives every scan clock in phase with clk, and the functional paths between them are
 # timed for hold. Each other scan clock gets buffers at its port until its mean latency at SS comes within
@@ -223,12 +379,12 @@ foreach clock [lrange $scan_clocks 1 end] {
 }
 
 detailed_placement
-read_test_constraints
+read_test_constraints {estimate_parasitics -placement}
 estimate_parasitics -placement
 report_corners $report "After the tree"
 
-# Repairs at both corners, in both modes
-repair_design
+# Repairs at both corners, in every mode
+repair_static_nets
 repair_timing -setup
 # Delay cells serve hold repair alone: as buffers on late paths they are slow.
 unset_dont_use {HB*}

@@ -1,112 +1,185 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir timing.tcl]
 
-load_checkpoint 9_route
-read_corner_libraries
-set ::clock_tree_built 1
-read_tree_constraints
-set_propagated_clock [all_clocks]
-read_test_constraints
-set_repair_cells
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
-
+# Sessions
+# Sign-off times each corner in a session of its own, on OpenRCX's extraction. With both corners in one
+# session and the constraints read before the parasitics, the ports' reference register came out 30 ps later
+# at FF, and the ECO read hold at the ingress ports 25 ps better than sign-off did (signoff-top-1). The
+# router's own extraction also read setup 6 ps better than sign-off's. So the ECO repairs in one session a
+# corner, slow then fast, each on parasitics extracted as sign-off extracts them (extract.tcl).
+set eco_script [file normalize [info script]]
+set eco_corners {SS FF}
+# The partition's worst paths, the fan-out of rst_n and bist_rst_n from its ports, kept only 4 ps at SS
+# (signoff-partition-3). Its repair aims 10 ps higher, so that timing across both levels has room.
+set setup_margin [expr {$design eq "hj_partition" ? 10 : 0}]
 set report $build_dir/10_eco.rpt
-file delete $report
-report_corners $report "Routed, before the ECO"
 
-# Cells and their masters before the repairs
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+proc run_session {args} {
+  exec env {*}$args [info nameofexecutable] -exit $::eco_script >@ stdout 2>@ stderr
 }
 
-# Repairs on the extracted routes
-# Only the cells that the repairs add or resize may move in legalization.
-remove_fillers
-global_route -start_incremental
-repair_timing -setup
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-set_dont_use {HB*}
+proc signoff_parasitics {name} {
+  exec env EXTRACT_DEF=$::build_dir/$name.def EXTRACT_SPEF=$::build_dir/$name.spef \
+    openroad -no_init -no_splash -exit [file join $::flow_dir extract.tcl] > $::build_dir/extract_$name.log 2>@ stderr
+}
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The constraints come after the parasitics, as sign-off reads them, because the port budgets count from the
+# registers' mean clock arrival when they are read. Read before them, the ports' reference register moved by
+# 12 ps at FF.
+proc read_corner_session {checkpoint parasitics} {
+  set ::timing_corners [list $::env(ECO_CORNER)]
+  load_checkpoint $checkpoint
+  read_corner_libraries
+  uplevel #0 $parasitics
+  set ::clock_tree_built 1
+  read_tree_constraints
+  set_propagated_clock [all_clocks]
+  read_test_constraints $parasitics
+  set_repair_cells
+}
+
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "main"}]
+if {$session eq "main"} {
+  file delete $report
+  set input 9_route
+  foreach corner $eco_corners {
+    signoff_parasitics $input
+    run_session ECO_SESSION=repair ECO_CORNER=$corner ECO_INPUT=$input
+    set input 10_eco_$corner
   }
-}
-puts "cells added or resized by the ECO: [llength $changed]"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-source [file join $flow_dir rail_cuts.tcl]
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set rerouted {}
-foreach inst [concat $changed $moved_cells] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set rerouted [$net getName] $net
+  # Final database, netlist and parasitics
+  load_checkpoint $input
+  save_checkpoint 10_eco 1
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
     }
   }
-}
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  write_verilog -remove_cells $physical $build_dir/10_eco.v
+  signoff_parasitics 10_eco
+  foreach corner $eco_corners {
+    run_session ECO_SESSION=report ECO_CORNER=$corner
   }
-}
-puts "nets routed again: [dict size $rerouted]"
-global_route -end_incremental -allow_congestion
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
-  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_supplies
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-regexp {(M\d+)-(M\d+)} $signal_layers -> bottom_layer top_layer
-set keep_outs [add_rail_cut_keep_outs]
-detailed_route -output_drc $build_dir/10_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
-set drc_count [detailed_route_num_drvs]
-remove_rail_cut_keep_outs $keep_outs
-set wiring_faults [check_wiring]
+  # A level may leave markers to the sign-off record (route_marker_limit in its settings).
+  set channel [open $build_dir/$input.markers]
+  set drc_count [string trim [read $channel]]
+  close $channel
+  set marker_limit [expr {[info exists route_marker_limit] ? $route_marker_limit : 0}]
+  if {$drc_count > $marker_limit} {
+    error "$drc_count router DRC markers, more than $marker_limit; see $build_dir/10_eco_drc.rpt"
+  }
+} elseif {$session eq "report"} {
+  read_corner_session 10_eco {read_spef $build_dir/10_eco.spef}
+  report_corners $report "After the ECO at $::env(ECO_CORNER), sign-off's extraction"
+  if {$::env(ECO_CORNER) eq [lindex $eco_corners end]} {
+    tee -file $report -append -quiet {report_design_area}
+    report_hold_area $report
+  }
+} else {
+  set corner $::env(ECO_CORNER)
+  set input $::env(ECO_INPUT)
+  # The router's extraction serves the nets that the repairs change, sign-off's every other.
+  read_corner_session $input {
+    extract_parasitics -for_timing
+    read_spef $build_dir/$input.spef
+  }
+  report_corners $report "Before the ECO at $corner, sign-off's extraction"
 
-set file [open $report a]
-puts $file "Cells added or resized: [llength $changed]"
-puts $file "Router DRC markers: $drc_count"
-puts $file "Wiring faults (opens, dead ends, rings): $wiring_faults"
-close $file
+  # Cells and their masters before the repairs
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
 
-save_checkpoint 10_eco 1
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
+  # Repairs on the extracted routes
+  # Setup is repaired at the slow corner, hold at both, and only the cells that the repairs add or resize may
+  # move in legalization. The partition repairs slew and capacitance here too. The top repairs them after
+  # placement and after the tree only: here, the router's repair rebuffered 2,800 of its routed nets for its
+  # own edge rate into the partitions, which no limit asks for, and the route then had 3,556 markers (trial
+  # layout).
+  # Registers keep their size: a resized flop took its clock net's wire with it, and the rerouted leaf
+  # broke M1 spacing at the flops' clock pins some 2,700 times.
+  set registers [all_registers]
+  set_dont_touch $registers
+  remove_fillers
+  global_route -start_incremental
+  if {$corner eq [lindex $eco_corners 0]} {
+    if {$design eq "hj_partition"} {
+      repair_static_nets
+    }
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  set_dont_use {HB*}
+
+  unset_dont_touch $registers
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-write_verilog -remove_cells $physical $build_dir/10_eco.v
+  puts "cells added or resized by the ECO at $corner: [llength $changed]"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  source [file join $flow_dir rail_cuts.tcl]
 
-extract_parasitics -for_timing
-write_spef $build_dir/10_eco.spef
-report_corners $report "After the ECO, extracted"
-tee -file $report -append -quiet {report_design_area}
-report_hold_area $report
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set rerouted {}
+  foreach inst [concat $changed $moved_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets routed again: [dict size $rerouted]"
+  global_route -end_incremental -allow_congestion
+  filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  check_supplies
 
-# A level may leave markers to the sign-off record (route_marker_limit in its settings).
-set marker_limit [expr {[info exists route_marker_limit] ? $route_marker_limit : 0}]
-if {$drc_count > $marker_limit} {
-  error "$drc_count router DRC markers, more than $marker_limit; see $build_dir/10_eco_drc.rpt"
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  regexp {(M\d+)-(M\d+)} $signal_layers -> bottom_layer top_layer
+  set keep_outs [add_rail_cut_keep_outs]
+  detailed_route -output_drc $build_dir/10_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  set drc_count [detailed_route_num_drvs]
+  remove_rail_cut_keep_outs $keep_outs
+  set wiring_faults [check_wiring]
+
+  set file [open $report a]
+  puts $file "Cells added or resized at $corner: [llength $changed]"
+  puts $file "Router DRC markers: $drc_count"
+  puts $file "Wiring faults (opens, dead ends, rings): $wiring_faults"
+  close $file
+  set file [open $build_dir/10_eco_$corner.markers w]
+  puts $file $drc_count
+  close $file
+
+  save_checkpoint 10_eco_$corner 1
 }

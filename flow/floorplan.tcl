@@ -192,19 +192,38 @@ if {$design eq "hj_partition"} {
   place_block [dict get $partitions 2] [expr {$x0 + $pitch_x}] $y0
   place_block [dict get $partitions 3] [expr {$x0 + 2 * $pitch_x}] $y0
 
-  # Staging at the top of the hub column, near the ingress, and the result queue at its foot, near the
-  # way down to the result pins. Each faces west with its pins, with room for its logic in the gap.
+  # Staging at the top of the hub column, near the ingress, in one row with its pins facing west across gaps
+  # as wide as the hub allows. Stacked in two columns of two, every lane's pins had more nets than tracks and
+  # the router left some 1,500 markers there (trial layout). Register files start on the M5 straps' pitch,
+  # because the straps' via stacks down to the rails wall in M4 beside them: 0.34 um from them, the pins of
+  # lanes 2 and 3 took 700 router markers, and those 0.77 um away none (trial layouts).
   set hub_x [expr {$x0 + $partition_width}]
-  set staging_height [microns [[[lindex $staging 0 1] getMaster] getHeight]]
+  set hub_width [expr {[lindex [notch_corner] 0] - $core_margin - $hub_x}]
+  set staging_master [[lindex $staging 0 1] getMaster]
+  set staging_width [microns [$staging_master getWidth]]
+  set staging_height [microns [$staging_master getHeight]]
+  set lanes [llength $staging]
+  set staging_gap [snap_down [expr {($hub_width - $lanes * $staging_width) / $lanes}] 0 $step_x]
   set staging_y [snap_down [expr {$core_ury - $macro_halo - $staging_height}] 0 $step_y]
-  set queue_y [snap_up $p0_y 0 $step_y]
-  foreach row [list $staging $queue] y [list $staging_y $queue_y] {
-    foreach entry [lsort -integer -index 0 $row] {
-      lassign $entry lane inst
-      set width [microns [[$inst getMaster] getWidth]]
-      set x [snap_up [expr {$hub_x + $register_file_gap + $lane * ($width + $register_file_gap)}] 0 $step_x]
-      place_block $inst $x $y
+  foreach entry [lsort -integer -index 0 $staging] {
+    lassign $entry lane inst
+    set x [snap_up [expr {$hub_x + $staging_gap + $lane * ($staging_width + $staging_gap)}] 0 $register_file_step_x]
+    if {$x + $staging_width > $hub_x + $hub_width} {
+      set x [snap_down [expr {$hub_x + $hub_width - $staging_width}] 0 $register_file_step_x]
     }
+    place_block $inst $x $staging_y
+  }
+
+  # The result queue stands in the hub column a little above the notch, clear of the junction where the
+  # buses of u_part1, u_part2 and u_part3 turn north. At the junction it left the M1 to M4 tracks between its
+  # lanes for those buses, and the router's markers gathered there and at the notch corner (route-top-1).
+  set queue_y [snap_up [expr {[lindex [notch_corner] 1] + $queue_clearance}] 0 $step_y]
+  foreach entry [lsort -integer -index 0 $queue] {
+    lassign $entry lane inst
+    set width [microns [[$inst getMaster] getWidth]]
+    set x [snap_up [expr {$hub_x + $register_file_gap + $lane * ($width + $register_file_gap)}] 0 \
+      $register_file_step_x]
+    place_block $inst $x $queue_y
   }
 }
 

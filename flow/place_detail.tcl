@@ -7,12 +7,69 @@ set_repair_cells
 
 # Repair and legalize
 estimate_parasitics -placement
-# scan_en is held by case analysis in every mode but shift, and still needs its buffer tree.
-repair_design -case_ports
+repair_static_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Buses across a block
+# The repairs leave the buffers of a net that crosses a block wherever legalization takes them off the block,
+# often at the hub's edge, and the net then runs through the channel. In the chains from the listed cells to a
+# block's pins, the buffer that drives a pin goes beside it, the others beside the chain's register, and the
+# nets behind the first buffer are kept as they stand, so that later repairs may size their cells but not move
+# their buffers.
+if {[info exists crossing_stage_cells]} {
+  set block [ord::get_db_block]
+  set kept 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp $crossing_stage_cells [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    lassign [$inst getLocation] start_x start_y
+    set pending {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pending [list $iterm [$iterm getNet]]
+      }
+    }
+    while {[llength $pending]} {
+      set pending [lassign $pending entry]
+      lassign $entry driver net
+      if {$net eq "NULL" || [$net isDoNotTouch]} {
+        continue
+      }
+      # The register's own output net also feeds the next scan flop, whose hold the repairs must reach.
+      set driver_cell [$driver getInst]
+      if {$driver_cell ne $inst} {
+        $net setDoNotTouch 1
+        incr kept
+      }
+      foreach sink [$net getITerms] {
+        set cell [$sink getInst]
+        if {[[$cell getMaster] isBlock] && $driver_cell ne $inst} {
+          lassign [$sink getAvgXY] found pin_x pin_y
+          set box [$cell getBBox]
+          set above [expr {$pin_y - [$box yMin] > [$box yMax] - $pin_y}]
+          set y [expr {$above ? [$box yMax] + [dbu 1.0] : [$box yMin] - [dbu 1.0]}]
+          $driver_cell setLocation $pin_x $y
+          incr moved
+        } elseif {[$sink isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+          $cell setLocation $start_x $start_y
+          foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal]} {
+              lappend pending [list $iterm [$iterm getNet]]
+            }
+          }
+        }
+      }
+    }
+  }
+  detailed_placement
+  puts "nets kept from the crossing stages to the blocks: $kept, buffers moved beside the pins they drive: $moved"
+}
+
 improve_placement
 check_placement
 global_connect

@@ -58,6 +58,47 @@ if {[info exists result_stage_cells]} {
   }
 }
 
+# Channel stages north of a block
+# Each listed stage goes in a region of the strip north of a block, which other cells may share, so that its
+# nets cross the block on the layer above it.
+if {[info exists north_stage_regions]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach {name pattern box} $north_stage_regions {
+    lassign $box anchor x1 x2
+    set anchor_box [[$block findInst $anchor] getBBox]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$anchor_box xMin] + [dbu $x1]}] [expr {[$anchor_box yMax] + [dbu $macro_halo]}] \
+      [expr {[$anchor_box xMin] + [dbu $x2]}] [$core yMax]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    puts "$name: $members cells north of $anchor"
+    if {$members == 0} {
+      error "$name matches no cell"
+    }
+  }
+}
+
+# Channel blockages
+if {[info exists channel_blockages]} {
+  set block [ord::get_db_block]
+  foreach entry $channel_blockages {
+    lassign $entry lower upper x1
+    set lower_box [[$block findInst $lower] getBBox]
+    set upper_box [[$block findInst $upper] getBBox]
+    set blockage [odb::dbBlockage_create $block [expr {[$lower_box xMin] + [dbu $x1]}] [$lower_box yMax] \
+      [$lower_box xMax] [$upper_box yMin]]
+    # Soft, because the rows' tap cells stand there
+    $blockage setSoft
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 # Cells left over a block

@@ -4,9 +4,13 @@ source [file join $flow_dir timing.tcl]
 load_checkpoint 7_cts
 read_corner_libraries
 set ::clock_tree_built 1
+# The constraints are read again once the placement's parasitics stand, for the port budgets.
 read_tree_constraints
 set_propagated_clock [all_clocks]
-read_test_constraints
+estimate_parasitics -placement
+read_tree_constraints
+set_propagated_clock [all_clocks]
+read_test_constraints {estimate_parasitics -placement}
 set_repair_cells
 
 set report $build_dir/8_route_global.rpt
@@ -57,7 +61,7 @@ report_corners $report "After global route"
 # from 1,776 to 10,855, chasing a clock tree whose global routes read up to 300 ps slower than its estimate.
 global_route -start_incremental
 if {![info exists global_route_repairs] || $global_route_repairs} {
-  repair_design
+  repair_static_nets
   repair_timing -setup
   # Delay cells serve hold repair alone: as buffers on late paths they are slow.
   unset_dont_use {HB*}

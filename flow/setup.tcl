@@ -101,6 +101,15 @@ proc read_constraints {} {
   }
 }
 
+# Slew, capacitance and fanout, with the nets of ports under case analysis (scan_mode, scan_en, bist_mode and
+# the resets) buffered for their sinks too. The router's hooks (LAYOUT_HOOKS) may give it a better way.
+proc repair_static_nets {} {
+  repair_design
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Checkpoints
 proc load_checkpoint {name} {
   read_db $::build_dir/$name.odb

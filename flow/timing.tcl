@@ -25,23 +25,33 @@ proc read_corner_libraries {} {
 # capture and bist alone: a trial build that repaired func and shift only missed them by 191 ps at SS.
 set test_modes {shift capture bist}
 
-proc read_test_constraints {} {
+# Every test mode gets its scenes before its constraints, and the parasitics (a command, run once the scenes
+# stand) before them too, so that each mode's port budgets count from the mean arrival of the registers that
+# the mode clocks, as sign-off times it.
+proc read_test_constraints {{parasitics {}}} {
+  set scenes [lmap scene [get_scenes] {get_name $scene}]
   foreach mode $::test_modes {
     if {$mode eq $::mode} {
       continue
     }
-    set ::SIGNOFF_MODE $mode
-    foreach file [sdc_files] {
-      read_sdc -mode $mode $file
-    }
-    unset ::SIGNOFF_MODE
-    set scenes [lmap scene [get_scenes] {get_name $scene}]
+    set_mode $mode
     foreach corner $::timing_corners {
       if {"${mode}_$corner" ni $scenes} {
         define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
       }
     }
+  }
+  uplevel #0 $parasitics
+  foreach mode $::test_modes {
+    if {$mode eq $::mode} {
+      continue
+    }
     set_mode $mode
+    set ::SIGNOFF_MODE $mode
+    foreach file [sdc_files] {
+      read_sdc $file
+    }
+    unset ::SIGNOFF_MODE
     set_propagated_clock [all_clocks]
   }
   set_mode $::mode

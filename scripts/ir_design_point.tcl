@@ -21,8 +21,7 @@ set macro_bist_power 2.0e-3
 set memory_macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 set drop_limits {hj_partition 0.5 hj_engine 2.5}
 set drop_limit [setting LIMIT_PERCENT [dict get $drop_limits $design]]
-set bump_pitch 50.0
-set bump_size 16.0
+source [file join [file dirname [file normalize [info script]]] bump_plan.tcl]
 set bump_layer [lindex $pdn_pin_layers end]
 set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
 
@@ -127,8 +126,8 @@ proc nominal_voltage {} {
   return [lindex $voltages 0]
 }
 
-# Bumps of a net on the checkerboard that lie inside the outline and on a strap of the net's top layer, written
-# as x, y, size and volts in um and V; returns their number
+# Bumps of a net that lie on a strap of the net's top layer, written as x, y, size and volts in um and V;
+# returns their number and the number of the net's bumps inside the outline
 proc write_bump_sources {net_name volts file} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -144,41 +143,22 @@ proc write_bump_sources {net_name volts file} {
     error "$net_name has no straps on $::bump_layer"
   }
 
-  # VDD takes the squares whose column and row add up to an even number, VSS the odd ones.
-  set parity [expr {[$net getSigType] eq "POWER" ? 0 : 1}]
-  set die [$block getDieArea]
   set half [dbu [expr {$::bump_size / 2}]]
-  set columns [expr {int(ceil([microns [$die dx]] / $::bump_pitch))}]
-  set rows [expr {int(ceil([microns [$die dy]] / $::bump_pitch))}]
   set channel [open $file w]
-  set inside 0
+  set sites [bump_sites $net_name]
   set count 0
-  for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $rows} {incr j} {
-      if {($i + $j) % 2 != $parity} {
-        continue
-      }
-      set x [expr {[$die xMin] + [dbu [expr {($i + 0.5) * $::bump_pitch}]]}]
-      set y [expr {[$die yMin] + [dbu [expr {($j + 0.5) * $::bump_pitch}]]}]
-      set x1 [expr {$x - $half}]
-      set y1 [expr {$y - $half}]
-      set x2 [expr {$x + $half}]
-      set y2 [expr {$y + $half}]
-      if {![inside_outline $x1 $y1] || ![inside_outline $x1 $y2] || ![inside_outline $x2 $y1] || ![inside_outline $x2 $y2]} {
-        continue
-      }
-      incr inside
-      set on_strap 0
-      foreach strap $straps {
-        lassign $strap sx1 sy1 sx2 sy2
-        if {$sx1 < $x2 && $x1 < $sx2 && $sy1 < $y2 && $y1 < $sy2} {
-          set on_strap 1
-          break
-        }
-      }
-      if {$on_strap} {
+  foreach site $sites {
+    lassign $site x y
+    set x1 [expr {$x - $half}]
+    set y1 [expr {$y - $half}]
+    set x2 [expr {$x + $half}]
+    set y2 [expr {$y + $half}]
+    foreach strap $straps {
+      lassign $strap sx1 sy1 sx2 sy2
+      if {$sx1 < $x2 && $x1 < $sx2 && $sy1 < $y2 && $y1 < $sy2} {
         puts $channel [format "%.3f, %.3f, %.1f, %s" [microns $x] [microns $y] $::bump_size $volts]
         incr count
+        break
       }
     }
   }
@@ -186,7 +166,7 @@ proc write_bump_sources {net_name volts file} {
   if {$count == 0} {
     error "no bump of $net_name lies inside the outline and on its $::bump_layer straps"
   }
-  return [list $count $inside]
+  return [list $count [llength $sites]]
 }
 
 # Worst pin of a net in the solver's voltage file, {instance x y volts}
@@ -346,7 +326,8 @@ proc run {} {
       lassign [write_bump_sources $net [expr {$net eq "VDD" ? $volts : 0}] $file] count inside
       dict set options $net [list -vsrc $file]
       note "sources of $net: $count bumps, those of its $inside inside the outline that lie on its $::bump_layer\
-        straps ($::bump_size um bumps on a $::bump_pitch um checkerboard)"
+        straps ($::bump_size um bumps on a $::bump_pitch um checkerboard from\
+        ([join $::bump_origin {, }]) um)"
     }
   } else {
     foreach net $nets {
@@ -396,6 +377,26 @@ proc run {} {
       [lindex $worst 1] [lindex $worst 2] [string map {\\ ""} [lindex $worst 0]]]
     if {$verdict ne "PASS"} {
       lappend ::failures "$net drop [format %.3f $percent]% exceeds $::drop_limit%"
+    }
+  }
+
+  # Drop maps
+  set outline {}
+  foreach point [outline_points] {
+    lappend outline [microns [lindex $point 0]] [microns [lindex $point 1]]
+  }
+  set blocks [join [lmap inst [block_macros] {
+    set box [$inst getBBox]
+    format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+  }] ";"]
+  foreach net [dict keys $results] {
+    set map [file join [file dirname $::report] ${design}_${net}_drop.png]
+    if {[catch {exec klayout -zz -r [file join $::repo_dir scripts drop_map.py] -rd voltages=$work_dir/$net.voltage.csv \
+      -rd supply=$volts -rd ground=[expr {$net eq "VSS"}] -rd limit=$::drop_limit -rd outline=$outline \
+      -rd blocks=$blocks -rd out=$map} output]} {
+      fail "no drop map of $net: $output"
+    } else {
+      note $output
     }
   }
 }
