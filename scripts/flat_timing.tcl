@@ -35,6 +35,13 @@ set ::clock_tree_built 1
 read_sdc constraints/hj_engine.sdc
 set_propagated_clock [all_clocks]
 
+# In shift, scan_en is left free, so that every clock gate passes edges and every register's shift and capture
+# paths are timed at the shift period. Held at 1, the gates' test enable stops their clocks in the timer, and
+# 3,168 registers went untimed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Inside the partitions the BIST select is held on their own mode register, as their constraints hold it.
 if {$bist_select ne "-"} {
   set select_pins [get_pins -quiet {u_part*/u_bist.mode_q$*/QN}]
