@@ -3,7 +3,6 @@
 # names from it as they are read.
 
 HANDOFF_DIR := build/handoff
-HANDOFF_HOOKS := tools/handoff_hooks.tcl
 handoff_corners := slow typical fast
 handoff_modes := func shift capture bist
 # The timer reads back each mode at the slow corner and the functional mode at every corner.
@@ -32,11 +31,11 @@ $(HANDOFF_DIR)/$(1)/$(1).v: build/$(1)/final.v
 	cp $$< $$@
 
 # SPEF and Liberty of one corner a session, the LEF with the slow one
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/$(1)/10_eco.odb scripts/handoff.tcl $(HANDOFF_HOOKS) $(call sdc_files,$(1)) \
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/$(1)/10_eco.odb scripts/handoff.tcl flow/extract.tcl $(call sdc_files,$(1)) \
   $(call handoff_partition_libs,$(1)) | $(LIB_STAMP)
 	mkdir -p $$(@D)
 	$(call level_env,$(1)) HANDOFF_STEP=corner CORNER=$$(corner_$$*) HANDOFF_DIR=$$(@D) \
-	  PARTITION_VIEWS=$(HANDOFF_DIR)/hj_partition HANDOFF_HOOKS=$(HANDOFF_HOOKS) $(LAYOUT) scripts/handoff.tcl 2>&1 | tee $$(@D)/corner_$$*.log
+	  PARTITION_VIEWS=$(HANDOFF_DIR)/hj_partition $(LAYOUT) scripts/handoff.tcl 2>&1 | tee $$(@D)/corner_$$*.log
 $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(HANDOFF_DIR)/$(1)/$(1)_%.lib ;
 $(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_slow.lib ;
 

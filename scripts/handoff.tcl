@@ -27,38 +27,12 @@ proc view_file {view suffix} {
   return $::handoff_dir/${::design}_$view.$suffix
 }
 
-# The sign-off's extraction: the kit's rules, with the kit's via resistances on the technology.
-# setRC.tcl gives them in kohm for the timer's estimates; the technology takes ohms.
-proc extract_for_signoff {} {
-  set tech [ord::get_db_tech]
-  set channel [open $::platform_dir/setRC.tcl]
-  set text [read $channel]
-  close $channel
-  set vias 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} {
-        error "setRC.tcl names via layer $name, which the technology lacks"
-      }
-      $layer setResistance [expr {$kilohms * 1000.0}]
-      puts [format "via %s: %.1f ohm" $name [$layer getResistance]]
-      incr vias
-    }
-  }
-  if {$vias == 0} {
-    error "no via resistance found in $::platform_dir/setRC.tcl"
-  }
-  extract_routed $::platform_dir/rcx_patterns.rules
-}
-
-# The top's routing still has shorts and an open net (signoff/pending), which the sign-off extracts all the
-# same. The router's hooks (HANDOFF_HOOKS) tell it to do likewise.
-proc extract_routed {rules} {
-  extract_parasitics -ext_model_file $rules
-}
-if {[info exists ::env(HANDOFF_HOOKS)] && $::env(HANDOFF_HOOKS) ne ""} {
-  source $::env(HANDOFF_HOOKS)
+# Parasitics of the final layout as the sign-off extracts them: OpenRCX on the DEF, with the kit's rules and
+# via resistances (flow/extract.tcl). Like the sign-off's, it extracts a layout with shorts or opens all the
+# same.
+proc extract_for_signoff {spef} {
+  exec env EXTRACT_DEF=$::build_dir/10_eco.def EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit [file join $::repo_dir flow extract.tcl] > [file rootname $spef]_extract.log
 }
 
 # Rectangles of the outline, {x1 y1 x2 y2} in um, in bands between its corners' y values
@@ -142,6 +116,8 @@ switch -- $step {
 
     load_checkpoint 10_eco
     read_timing_libraries $corner
+    extract_for_signoff [view_file $view spef]
+    read_spef [view_file $view spef]
 
     # The driving cell of the clock port would be counted into every arc of the view, so the ports get none.
     set ::env(SIGNOFF_MODE) func
@@ -149,11 +125,6 @@ switch -- $step {
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
-
-    # The timer sees an extraction only once its SPEF is read back.
-    extract_for_signoff
-    write_spef [view_file $view spef]
-    read_spef [view_file $view spef]
 
     write_timing_model -library_name ${design}_$view [view_file $view lib]
     if {$corner eq "SS"} {
