@@ -201,6 +201,21 @@ foreach entry $memory_clock_pins {
 }
 close $file
 
+# Nets of the tree above a net, nearest first
+proc tree_ancestors {net} {
+  set ancestors {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm [[signal_mterm [$inst getMaster] INPUT] getName]] getNet]
+    lappend ancestors $net
+  }
+  return $ancestors
+}
+
 # Partition clock pins against the flops' mean
 # A partition's flops are clocked at its pin's arrival plus the insertion delay of its view, which the tree
 # builder balances only roughly, and the skew across both levels was 96 ps (flat timing on signoff-top-1). A
@@ -257,6 +272,30 @@ foreach inst [block_macros] {
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set location [list [microns $x] [expr {[microns $y] + 1.0}]]
   set target [mean_clock_arrival clk SS]
+  # A partition clocked late is fed from the net of the tree above its own whose arrival brings it nearest
+  # the mean: u_part0's flops came 34 ps after it (route-top-2) and set the skew across both levels.
+  set iterm [$inst findITerm clk]
+  set arrival [expr {[rise_arrival $pin SS] + [view_insertion_delay $partition_lib clk [get_property $pin slew_max]]}]
+  if {$arrival > $target + 15} {
+    set best [$iterm getNet]
+    set best_gap [expr {$arrival - $target}]
+    foreach candidate [tree_ancestors $best] {
+      $iterm disconnect
+      $iterm connect $candidate
+      estimate_parasitics -placement
+      set arrival [expr {[rise_arrival $pin SS] + [view_insertion_delay $partition_lib clk [get_property $pin slew_max]]}]
+      if {abs($arrival - $target) < $best_gap} {
+        set best $candidate
+        set best_gap [expr {abs($arrival - $target)}]
+      }
+      if {$arrival < $target} {
+        break
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    estimate_parasitics -placement
+  }
   set added 0
   while 1 {
     set slew [get_property $pin slew_max]
@@ -284,19 +323,6 @@ close $file
 # took their clock 80 ps after the mean at SS in one trial layout, and their hold from the ports took two
 # delay cells each. Each leaf buffer that drives such registers is fed from the net of the tree above it
 # whose arrival brings them nearest the mean.
-proc tree_ancestors {net} {
-  set ancestors {}
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [[$driver getInst] getMaster]]} {
-      break
-    }
-    set inst [$driver getInst]
-    set net [[$inst findITerm [[signal_mterm [$inst getMaster] INPUT] getName]] getNet]
-    lappend ancestors $net
-  }
-  return $ancestors
-}
 
 if {[info exists boundary_register_cells]} {
   estimate_parasitics -placement
