@@ -13,6 +13,34 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
+# Static inputs of the blocks
+# Each block pin that a port under case analysis drives gets a buffer of its own beside it, whose net is kept,
+# so that the repairs only have the wire up to that buffer to drive: they had left the wires to u_part1's and
+# u_part3's scan_mode pins with 0.70 ns of slew, against 0.32 (signoff-top-2).
+if {[info exists block_static_pins]} {
+  foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      continue
+    }
+    foreach pin_name $block_static_pins {
+      set iterm [$inst findITerm $pin_name]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set box [$inst getBBox]
+      set above [expr {$pin_y - [$box yMin] > [$box yMax] - $pin_y}]
+      set y [expr {$above ? [$box yMax] + [dbu 1.0] : [$box yMin] - [dbu 1.0]}]
+      set name [$inst getName]_${pin_name}_buffer
+      insert_buffer -load_pins [list [get_pins [$inst getName]/$pin_name]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name $name -net_name $name -location [list [microns $pin_x] [microns $y]]
+      [$iterm getNet] setDoNotTouch 1
+      [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  repair_static_nets
+  detailed_placement
+}
+
 # Buses across a block
 # The repairs leave the buffers of a net that crosses a block wherever legalization takes them off the block,
 # often at the hub's edge, and the net then runs through the channel. In the chains from the listed cells to a
