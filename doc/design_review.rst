@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - ``u_part1``'s 463 nets crossing the 12 um channel sideways would use about 80% of its tracks.
      - Part of ``u_part1``'s buses come down over ``u_part0`` on M7.
-     - global route of the top with the channel's overflow map in runs/ (route-global-top-1, route-top-1); with 11.88 um channels the top's global route ends with 1,656 overflows, nearly all in this channel, and starting ``u_part1``'s response registers above ``u_part0`` did not bring its nets onto M7, so the finding stays open (signoff/pending, hj_engine:routing)
+     - route-top-2 and runs/closure-routing.rst: ``u_part1``'s request stage stands in a region above ``u_part0`` with its chains' buffers beside ``u_part1``'s pins, so that 213 nets cross ``u_part0`` on M7 and the channel keeps 253 nets on 608 tracks (the track budget in the specification, Routing budget); the top's global route ends with 12 one-track overflows and the detailed route with no marker. Starting the response registers above ``u_part0`` alone, without a region, had not moved their nets (route-top-1)
    * - C1
      - serious
      - The consumer fills the 64-entry result queue. Rows owed are zero, so a probe is accepted, matches four slots and its rows have no room. The return buffer condition also left out the probe being accepted.

@@ -222,11 +222,84 @@ Floorplan and clocking
 
 The top outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Partitions ``u_part1``, ``u_part2`` and ``u_part3`` stand in a row along the south edge, and ``u_part0`` above ``u_part1``, with channels of 11.88 um between them. The top's logic and its eight register-file macros fill the hub column between ``u_part0`` and the notch and the strip above ``u_part0``, which reaches the west edge for the ingress and the north edge for APB, TAP and scan. The strip between ``u_part2``, ``u_part3`` and the notch is a wider corridor that carries the request and response buses around the notch.
 
-The partition's pins sit on its north edge toward the east end. ``u_part0`` and ``u_part1`` are placed as drawn and ``u_part2`` and ``u_part3`` are mirrored (FN), so every pin group faces the hub or the corridor. ``u_part1``'s pins face ``u_part0`` across a 12 um channel that cannot carry all of its nets sideways, so part of its buses, the response at least, comes down over ``u_part0`` on M7. The result stream runs from the hub to the south-edge pins on M7, with its output registers placed for the 500 ps budget.
+The partition's pins sit on its north edge toward the east end. ``u_part0`` and ``u_part1`` are placed as drawn and ``u_part2`` and ``u_part3`` are mirrored (FN), so every pin group faces the hub or the corridor. ``u_part1``'s pins face ``u_part0`` across a 12 um channel that cannot carry all of its 466 nets sideways, so its request bus crosses ``u_part0`` on M7 from a register stage in the strip above ``u_part0``, where ``u_part0``'s own channel stages stand too. Only ``u_part1``'s response bus and its control run east along the channel, and placement keeps logic out of the channel's last 30 um (a soft blockage, which leaves a few repair buffers there). The result stream runs from the hub to the south-edge pins on M7, with its output registers placed for the 500 ps budget.
 
 Partitions route on M1 to M6 with supply pins on M6. The top routes signals up to M7, and M8 and M9 carry power from bumps on a 50 um array over the whole outline.
 
 The result pins lie on the south edge under ``u_part2``, straight below the result queue. The output and skid registers of the result stream, with the cells that drive the pins, stand in the corridor between the queue and the pins, so that each result net drops to its pin on M7 over the partition.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+Every place where the top's buses meet has a track budget: the nets that cross it against the tracks left
+after the supply straps and the global router's reserve. Channels and the corridor run sideways on M2, M4 and
+M6, the hub column and the partitions' channels upward on M3, M5 and M7, and over a partition only M7 is
+free. A place should stay under 80% of its tracks and each layer under 90%, so that pins and turns have room.
+The table below is written by scripts/track_budget.py from the global route of the top that route-top-3
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - span (um)
+     - layers
+     - nets across
+     - free tracks
+     - use
+     - busiest layer
+   * - channel u_part1/u_part0, east end
+     - 11.88
+     - M2, M4, M6
+     - 254
+     - 608
+     - 42%
+     - M4, 45%
+   * - over u_part0, mid-height
+     - 133.92
+     - M7
+     - 213
+     - 1459
+     - 15%
+     - M7, 15%
+   * - channel u_part1/u_part2
+     - 11.88
+     - M3, M5, M7
+     - 43
+     - 564
+     - 8%
+     - M7, 13%
+   * - channel u_part2/u_part3
+     - 11.90
+     - M3, M5, M7
+     - 0
+     - 564
+     - 0%
+     - M3, 0%
+   * - corridor at the notch corner
+     - 28.08
+     - M2, M4, M6
+     - 981
+     - 1441
+     - 68%
+     - M6, 83%
+   * - junction into the hub column
+     - 78.62
+     - M3, M5, M7
+     - 2105
+     - 3737
+     - 56%
+     - M3, 79%
+   * - strip above u_part0, east end
+     - 46.44
+     - M2, M4, M6
+     - 881
+     - 2383
+     - 37%
+     - M6, 44%
+
+The corridor's M6 (83%) and the junction's M3 (79%) are the fullest layers. Both were routed without a
+marker in route-top-2 and route-top-3.
 
 Outline
 ~~~~~~~

@@ -3,15 +3,15 @@ hj_partition,bench_bist_cycles,2599
 hj_partition,bench_build_rate_permille,1000
 hj_partition,bench_probe_latency_cycles,17
 hj_partition,bench_probe_rate_permille,1000
-hj_partition,cell_area_um2,1747.25
+hj_partition,cell_area_um2,1743.94
 hj_partition,core_area_um2,19068.3
 hj_partition,die_area_um2,19670.2
 hj_partition,excepted_endpoints,1571
 hj_partition,exceptions,7
-hj_partition,hold_slack_ns,0.005443
+hj_partition,hold_slack_ns,0.006257
 hj_partition,period_ns,1
-hj_partition,power_mw,28.7441
-hj_partition,setup_slack_ns,0.003997
+hj_partition,power_mw,28.7615
+hj_partition,setup_slack_ns,0.021717
 hj_partition,synth_cells,11032
 hj_partition,timed_endpoints,22221
-hj_partition,wire_length_um,151970
+hj_partition,wire_length_um,152164

@@ -1,0 +1,121 @@
+closure-timing: hold at the ports and the flow's correlation with sign-off
+=========================================================================
+
+The first routed top missed hold at FF on the ingress registers, which the flow's ECO stage had read as met
+(signoff-top-1):
+
+.. code-block:: text
+
+   hold/func/FF   -0.022802 ns (at least 0), s_axis_tdata[249] to u_ingress.row_data[249]$_DFF_P_/D;
+                  198 of 16335 endpoints miss, by 0.6801 ns in all
+   hold/shift/FF  -0.004055 ns (at least 0), scan_in[1] to u_crossbar.column_window[96]$_DFF_P_/SI
+   flow, 10_eco.rpt after the ECO:  FF hold +2.4 ps, every mode
+
+Cause
+-----
+
+The ECO stage timed both corners in one session, on the router's own extraction, with the constraints read
+before any parasitics. The port budgets count from the register whose clock arrives nearest the mean
+(``at_mean_arrival``), and that register is chosen when the constraints are read. On signoff-top-1's database
+and parasitics, the flow's session put the reference register's arrival at FF at 273.4 ps where the
+sign-off's put it at 243.0 ps, so the ingress paths read 30 ps better. With one corner loaded but the
+constraints read before the parasitics, it came out at 230.6 ps instead. The router's extraction, which
+takes no via resistance, also read setup 6 ps better than OpenRCX with the kit's rules and via resistances,
+which is what the sign-off runs. Reading the test modes' constraints while the session stood in func gave
+shift a reference register behind clock gates that shift does not clock, and shift hold read -75 ps where
+sign-off read -4 ps.
+
+Fix
+---
+
+The ECO stage (flow/eco.tcl) now runs one session a corner, slow then fast. Each extracts the routed layout as
+sign-off does (flow/extract.tcl, OpenROAD on the DEF), reads the parasitics before the constraints, and
+defines each test mode's scenes before the parasitics and reads its constraints in that mode. Setup is
+repaired at SS, and hold at each corner on the endpoints that miss, with the level's margin (2 ps at the
+top, 6 ps in the partition) and no margin anywhere else. The tree and global-route stages read the
+constraints after the placement's parasitics too.
+
+Correlation on the same database, signoff-top-1's layout and sign-off's own parasitics (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - sign-off
+     - flow before
+     - flow now
+   * - func SS setup
+     - 67.2
+     - 39.3
+     - 69.9
+   * - func SS hold
+     - -7.6
+     - 12.3
+     - -6.8
+   * - func FF setup
+     - 217.6
+     - 191.7
+     - 218.5
+   * - func FF hold
+     - -22.8
+     - 2.4
+     - -22.8
+   * - shift SS hold
+     - 14.2
+     - 12.3
+     - 14.4
+   * - shift FF hold
+     - -4.1
+     - 2.4
+     - -4.0
+   * - capture SS setup
+     - 70.6
+     - 39.7
+     - 70.8
+   * - capture FF setup
+     - 248.1
+     - 220.8
+     - 247.8
+   * - capture FF hold
+     - -22.8
+     - 2.4
+     - -22.8
+
+Shift setup is left out of the table: the flow's worst shift path is a ``scan_out`` port (353.5 ps at SS),
+the sign-off's an internal one (4,695 ps), both far from zero. The bist mode reads as capture does.
+
+Ingress registers' clock
+------------------------
+
+The ingress registers' clock arrival was looked at as the cause of their hold misses. In route-top-2 the tree
+brings the leaf buffers of every boundary register (ingress, channel stages) to within 10 ps of the mean or
+as near as the tree's levels allow (flow/cts.tcl, 7_cts.rpt). The hold budget of an input port counts from
+the reference register's early arrival and checks against the capturing register's late one, which lie
+about 45 ps apart at SS for two registers at the mean, so each ingress bit still takes a delay cell or two.
+A trial layout that brought the ingress registers 40 ps ahead of the mean moved that repair onto their
+outgoing paths and scan hops (3,031 delay cells at the tree, against 3,053), so they stay at the mean.
+
+Result
+------
+
+The ECO of route-top-2 against signoff-top-2, on the same layout (``make timing-correlation``, ps):
+
+.. code-block:: text
+
+   mode     corner check    flow ps  sign-off ps  difference
+   func     SS     setup       26.3         26.6        -0.3
+   func     SS     hold        12.2         14.0        -1.8
+   func     FF     setup      244.2        243.9         0.3
+   func     FF     hold         2.2          2.5        -0.3
+   capture  SS     setup       26.3         26.6        -0.3
+   capture  FF     hold         2.2          2.5        -0.3
+   shift    SS     hold        14.9         14.9        -0.0
+   shift    FF     hold         2.9          2.9         0.0
+   shift    SS     setup      403.6        455.8       -52.2
+   shift    FF     setup      590.3        616.3       -26.0
+
+Every mode and corner agrees within 2 ps but shift setup, where the flow's worst path is a ``scan_out`` port
+and the sign-off's an internal one, both hundreds of ps from zero; bist reads as capture. The partition agrees
+within 0.3 ps (signoff-partition-4). The ingress hold misses are gone: hold at FF is +2.5 ps in every mode
+but shift (+2.9 ps), and the ECO added 6 delay cells at FF and none at SS. Hold buffers take 3.75% of the top's
+cell area (limit 10%).
