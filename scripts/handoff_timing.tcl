@@ -42,8 +42,8 @@ if {[get_lib_cells -quiet ${design}_$view/$design] eq ""} {
 read_verilog $handoff_dir/$design.v
 link_design $design
 if {$design eq "hj_engine"} {
-  set partitions [get_cells -quiet u_part*]
-  if {[llength $partitions] != 4 || [get_property [lindex $partitions 0] ref_name] ne "hj_partition"} {
+  set partitions [get_cells -quiet -filter "ref_name == hj_partition" u_part*]
+  if {[llength $partitions] != 4} {
     fail "the partitions are not linked to the hand-off Liberty"
   }
 }
