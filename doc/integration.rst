@@ -3,7 +3,7 @@ Bourree-HJ integration notes
 
 Bourree-HJ reaches the chip as one hard block, ``hj_engine``, with the four copies of ``hj_partition`` already placed inside it. Its outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Every signal pin sits on the west, south or north edge of the L, the supply comes from bumps straight above it on M9, and the chip sees three clocks, four resets and the test ports. These notes give what the chip team needs to place, power, clock and time the engine, and how its views are built and checked.
 
-Unless a figure names another run, layout figures are read from the layout that the whole sign-off runs signoff-partition-3 and signoff-top-1 judged (runs/). Its final DEFs are byte-identical to the copies that the hand-off views below were built from.
+Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-4 and signoff-top-3 judged (runs/), from which the hand-off views below were built.
 
 Outline
 -------
@@ -136,7 +136,7 @@ Power
 Bumps and rails
 ~~~~~~~~~~~~~~~
 
-The bump array is being redesigned, so this section describes the committed feed points (signoff/hj_engine.bumps.toml, written by ``make bump-sources`` from scripts/bump_sources.tcl). A new array changes only the table below and the bump map.
+The top is fed from 16 um bumps on a 50 um array over the whole outline. The array's origin puts a column of bumps 8.7 um inside the hub's east edge and a row 8.2 um below the north edge, so that the notch corner, where the drop was worst, has bumps of both rails within 33 um. ``make bump-sources`` (scripts/bump_sources.tcl) writes the feed points that the sign-off's drop analysis uses into signoff/hj_engine.bumps.toml from the final database, and the design point check places the same bumps (scripts/bump_plan.tcl).
 
 .. list-table::
    :header-rows: 1
@@ -146,36 +146,36 @@ The bump array is being redesigned, so this section describes the committed feed
    * - bump size
      - 16.0 x 16.0 um
    * - bump pitch
-     - 50.0 um in x and y, centres at (25 + 50i, 25 + 50j)
+     - 50.0 um in x and y, centres at (6 + 50i, 46 + 50j)
    * - rail assignment
-     - checkerboard, VDD where i + j is even, VSS where it is odd
+     - checkerboard, VDD where i + j is odd, VSS where it is even
    * - bumps used
      - those that lie wholly inside the L: 40, 20 VDD and 20 VSS
    * - feed into the grid
      - the M9 straps of the bump's net under it, at points every 2.0 um along each strap
    * - M9 straps
-     - 1.6 um wide, 10.8 um pitch for each net, VDD and VSS interleaved
+     - 2.0 um wide, 10.8 um pitch for each net, VDD and VSS interleaved
    * - M8 straps
-     - 1.6 um wide, 10.8 um pitch for each net, joined to M9
+     - 1.6 um wide, 5.4 um pitch for each net, joined to M9
    * - supply of the drop figures
      - 0.7 V, the nominal voltage of the TT Liberty
 
-The bump map below has north at the top. A dash marks a site whose bump would not lie wholly inside the L.
+The bump map below has north at the top. A dash marks a site whose bump would not lie wholly inside the L, and the column at x = 6 um has none.
 
 .. list-table::
    :header-rows: 1
    :stub-columns: 1
 
    * - y \\ x
-     - 25
-     - 75
-     - 125
-     - 175
-     - 225
-     - 275
-     - 325
-     - 375
-   * - 325
+     - 56
+     - 106
+     - 156
+     - 206
+     - 256
+     - 306
+     - 356
+     - 406
+   * - 346
      - VDD
      - VSS
      - VDD
@@ -184,7 +184,7 @@ The bump map below has north at the top. A dash marks a site whose bump would no
      - \-
      - \-
      - \-
-   * - 275
+   * - 296
      - VSS
      - VDD
      - VSS
@@ -193,7 +193,7 @@ The bump map below has north at the top. A dash marks a site whose bump would no
      - \-
      - \-
      - \-
-   * - 225
+   * - 246
      - VDD
      - VSS
      - VDD
@@ -202,7 +202,7 @@ The bump map below has north at the top. A dash marks a site whose bump would no
      - \-
      - \-
      - \-
-   * - 175
+   * - 196
      - VSS
      - VDD
      - VSS
@@ -211,7 +211,7 @@ The bump map below has north at the top. A dash marks a site whose bump would no
      - \-
      - \-
      - \-
-   * - 125
+   * - 146
      - VDD
      - VSS
      - VDD
@@ -220,7 +220,7 @@ The bump map below has north at the top. A dash marks a site whose bump would no
      - VSS
      - VDD
      - VSS
-   * - 75
+   * - 96
      - VSS
      - VDD
      - VSS
@@ -229,7 +229,7 @@ The bump map below has north at the top. A dash marks a site whose bump would no
      - VDD
      - VSS
      - VDD
-   * - 25
+   * - 46
      - VDD
      - VSS
      - VDD
@@ -256,25 +256,25 @@ The specification splits the 3% static drop budget between the levels, whose dro
      - drop in the top (limit 2.5%)
      - run
    * - workload
-     - 28.7 mW (22.6 mW of it in the macros)
-     - 0.207% (1.45 mV)
+     - 28.8 mW (22.6 mW of it in the macros)
+     - 0.209% (1.46 mV)
      - 174.5 mW, the partitions included
-     - 3.65% on VDD, 2.52% on VSS
-     - signoff-partition-3, signoff-top-1
+     - 1.87% on VDD, 1.31% on VSS
+     - signoff-partition-4, signoff-top-2
    * - BIST
      - 22.1 mW
      - not analysed
      - 119.7 mW
      - not analysed
-     - ``make ir-design-point`` on the layouts and power tables of signoff-partition-3 and signoff-top-1
+     - ``make ir-design-point`` on the layouts and power tables of signoff-partition-4 and signoff-top-2
    * - design point
-     - 35.9 mW
-     - 0.269% on VDD and VSS (1.88 mV)
+     - 36.0 mW
+     - 0.270% on VDD and VSS (1.89 mV)
      - 218.2 mW
-     - 4.79% on VDD (33.5 mV), 3.03% on VSS (21.2 mV)
+     - 2.40% on VDD (16.8 mV), 1.64% on VSS (11.5 mV)
      - as above
 
-The top misses its share. Its worst drop is at the north-east corner of the hub beside the staging register files, whose nearest VDD bump of the checkerboard is 70 um away.
+The top's worst drop at the design point is at the north-east corner of the hub beside the staging register files, whose nearest VDD bumps stand 59 um away, so the top keeps only 0.1% of its share there. Drop maps of both rails are runs/hj_engine_VDD_drop.png and runs/hj_engine_VSS_drop.png.
 
 Clocks and resets
 -----------------
@@ -462,7 +462,7 @@ Each view is read back by what takes it in, and each reading session leaves one 
 - KLayout reads the GDS and fails unless its one top cell has the LEF's size, and unless the top holds the partition's layout.
 - scripts/compare_port_arcs.tcl compares the top's port slacks through its own Liberty view with flat timing of both levels' netlists and SPEFs at SS (scripts/port_timing.tcl, with zero budgets at every port). It fails where a port group differs by more than 10 ps, or where a port is timed on one side only.
 
-The hand-off views were built by the rules of scripts/handoff.mk on 2026-12-21 from copies of both levels' final databases (the layouts of signoff-partition-3 and signoff-top-1) and read back:
+The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's build folder from the final databases of both levels (route-top-3 and the partition of signoff-partition-4) and read back:
 
 .. list-table::
    :header-rows: 1
@@ -474,31 +474,31 @@ The hand-off views were built by the rules of scripts/handoff.mk on 2026-12-21 f
      - pass
      - pass
    * - timer: func at SS, setup / hold
-     - pass, +1.4 / +23.5 ps
-     - pass, +70.1 / -4.6 ps
+     - pass, +21.9 / +22.3 ps
+     - pass, +40.0 / +13.1 ps
    * - timer: func at TT
-     - pass, +125.2 / +12.5 ps
-     - pass, +169.4 / -17.7 ps
+     - pass, +124.4 / +14.7 ps
+     - pass, +171.0 / +6.8 ps
    * - timer: func at FF
-     - pass, +182.5 / +4.2 ps
-     - pass, +224.1 / -24.0 ps
+     - pass, +177.2 / +9.4 ps
+     - pass, +241.4 / +1.0 ps
    * - timer: shift at SS
-     - pass, +787.7 / +22.9 ps
-     - pass, +408.4 / +12.1 ps
+     - pass, +784.3 / +25.2 ps
+     - pass, +484.0 / +20.4 ps
    * - timer: capture at SS
-     - pass, +1.4 / +23.5 ps
-     - pass, +71.0 / -4.6 ps
+     - pass, +21.9 / +22.3 ps
+     - pass, -3.8 / +13.1 ps
    * - timer: bist at SS
-     - pass, +1.4 / +23.5 ps
-     - pass, +71.0 / -4.6 ps
+     - pass, +21.9 / +22.3 ps
+     - pass, +40.0 / +13.1 ps
    * - KLayout: GDS
      - pass, 133.92 x 146.88 um
      - pass, 429.84 x 354.24 um, the partition placed four times
    * - port arcs of the top's view against flat timing at SS
      -
-     - pass, worst group 6.4 ps (ingress setup), every group within 10 ps
+     - pass, worst group 6.3 ps (TAP hold), every group within 10 ps
 
-The hold misses at the top are those of the ingress ports that signoff/pending lists. The partition's setup margin is 1.4 ps on this extraction, at a compare stage's match register, against +4.0 ps in signoff-partition-3.
+A read-back passes when each view is read without error and every driver with a load is annotated; the slack is reported, not judged. The top's capture-mode setup miss is the path into ``u_part3``'s ``bist_mode`` pin that signoff/pending lists.
 
 .. list-table:: Port slack through the view less flat slack at SS, ps
    :header-rows: 1
@@ -511,32 +511,32 @@ The hold misses at the top are those of the ingress ports that signoff/pending l
    * - ingress
      - 259
      - 259
-     - -6.44 (``s_axis_tvalid``)
-     - -0.42
+     - -0.82 (``s_axis_tready``)
+     - -0.32
    * - result
      - 259
      - 247
-     - +1.17
-     - -1.60
+     - -2.86 (``m_axis_tready``)
+     - -1.19
    * - APB
      - 81
      - 60
-     - -0.75
-     - -6.06 (``psel``)
+     - -0.83
+     - -1.74 (``pslverr``)
    * - TAP
      - 3
      - 3
-     - -0.33
-     - +0.09
+     - -0.39
+     - -6.34 (``tms``)
    * - scan
      - 82
      - 82
-     - -5.77 (``scan_out[23]``)
-     - +3.52
+     - -4.77 (``scan_out[32]``)
+     - +3.34
    * - resets
      - 4
      - 4
-     - -0.09
+     - +0.20
      - not timed
 
 Open items
@@ -544,9 +544,7 @@ Open items
 
 These stand in signoff/pending and touch the integration:
 
-- The top's routing has 827 router markers, 29 shorts and 43 DRC markers in the sampled windows (signoff-top-1), most of them at the east end of the channel between ``u_part0`` and ``u_part1``, beside the staging register files and at the notch corner. The GDS and every view carry them until the next layout.
-- The top's static drop is 3.65% on VDD on the workload and 4.79% at the design point, against its 2.5% share, at the north-east corner of the hub. The bump array being redesigned is meant to close it.
-- Hold at FF misses by 22.8 ps on 198 ingress registers behind ``s_axis_tdata`` (signoff-top-1), and the flat timing of both levels misses it too. Until it is repaired the chip must not rely on a hold margin at the ingress ports.
-- Fifteen pins exceed the slew limit at SS, worst the ``scan_mode`` pins of ``u_part2`` and ``u_part3`` at 0.94 ns.
-- The top's row in runs/signoff.csv waits for its checks to pass.
-- The Makefile does not include scripts/handoff.mk yet, and ``make handoff`` has not run in the project's build folder while the layout there is being rebuilt. The views above were built and read back from copies of the databases.
+- Six pins are over the slew limit at SS, the inputs of the buffers beside the partitions' ``scan_mode`` pins (worst 0.97 ns against 0.32 ns at ``u_part3``). ``scan_mode`` is static in use, so the slow edge costs no timing, but the engine is not signed off until it is buffered.
+- Setup in capture at SS misses by 3.8 ps on the path from the BIST mode register to ``u_part3``'s ``bist_mode`` pin. In capture the tester clocks at 1.0 GHz, so a tester that captures that register should allow for it until it is repaired.
+
+Everything else that signoff-top-3 checks passes, and the views above carry the layout as it stands.
