@@ -86,5 +86,35 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 1,656
      - 790 router markers
      - 4,526
+   * - signoff-partition-4
+     - 7da081e
+     - hj_partition
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +21.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,744
+   * - route-top-2 (signoff-top-2)
+     - 7da081e, again at df2305c
+     - hj_engine
+     - ECO and GDS, whole sign-off
+     - +26.6 (sign-off)
+     - 0
+     - +2.5 (FF)
+     - 12
+     - 0
+     - 4,690
+   * - route-top-3 (signoff-top-3)
+     - e4c9aab
+     - hj_engine
+     - ECO and GDS, whole sign-off
+     - -3.8 (capture, one path); +39.5 in func (sign-off)
+     - 0
+     - +2.1 (FF)
+     - 18
+     - 0
+     - 4,570
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst and signoff-top-1.rst. Short excerpts of the sign-off logs are in signoff/.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst and signoff-top-3.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.

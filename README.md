@@ -6,30 +6,32 @@ Bourree-HJ is a multi-column hash-join engine for a database accelerator, implem
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the table and a record of each run. Placement figures use ideal clocks and the macros' typical-only views, so they are estimates.
+Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-4 and the top's from signoff-top-3 unless the row names another run.
 
 | target | limit | hj_partition | hj_engine | run |
 |---|---|---|---|---|
-| build rate | 1000 per mille | | 1000 (bench on the RTL) | signoff bench, 3ed48bc |
-| probe rate, at most one match a probe | 1000 per mille | | 1000 | signoff bench, 3ed48bc |
-| probe latency | 18 cycles at most | | 17 | signoff bench, 3ed48bc |
-| BIST run | 20,000 cycles at most | | 2,599 | signoff bench, 3ed48bc |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-3; signoff function checks, 972c0f7 |
-| coverage | 90% of lines and branches | 100% and 100% | 99.0% and 94.8% | signoff-partition-3; signoff coverage, 3ed48bc |
-| routed setup slack, every mode at SS | 0 or better | +4.0 ps | +67.2 ps | signoff-partition-3, signoff-top-1 |
-| routed hold slack, every mode at FF | 0 or better | +5.4 ps | -22.8 ps on 198 ingress registers behind s_axis_tdata | signoff-partition-3, signoff-top-1 |
-| clock skew | 100 ps through the hierarchy | 20.5 ps inside the partition | 96.2 ps at SS and 80.1 ps at FF across both levels (own flat timing) | signoff-partition-3, signoff-top-1 |
-| partition utilization | 53% | 53.6% placed, 53.8% routed | | signoff-partition-3 |
-| channels between partitions | 12 um at most | | 11.88 and 11.90 um | route-top-1 |
-| SLVT share | 25% of cells at most | 0% | 0% | signoff-partition-3, route-top-1 |
-| hold-buffer area | under 10% of cell area | 1.6% routed | 2.0% routed | signoff-partition-3, route-top-1 |
-| scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, longest hop 37.2 um | signoff-partition-3, route-top-1 |
-| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | route-top-1 |
-| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 3.65% (VDD), 2.52% (VSS) | signoff-partition-3, signoff-top-1 |
-| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 35.9 mW | 4.79% (VDD), 3.03% (VSS) at 218.2 mW | signoff-partition-3, signoff-top-1 |
-| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24, synthesized and routed | 24 of 24, synthesized and routed | signoff-partition-3, signoff-top-1 |
-| DRC and LVS | no error beyond a stock block's | pass | 43 DRC markers in 310 windows, 827 router markers, 29 shorts | signoff-partition-3, signoff-top-1 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed and 9 failed | signoff-partition-3, signoff-top-1 |
+| build rate | 1000 per mille | | 1000 (bench on the RTL) | signoff bench |
+| probe rate, at most one match a probe | 1000 per mille | | 1000 | signoff bench |
+| probe latency | 18 cycles at most | | 17 | signoff bench |
+| BIST run | 20,000 cycles at most | | 2,599 | signoff bench |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-4, signoff-top-2 (RTL and bench unchanged since) |
+| coverage | 90% of lines and branches | 100% and 100% | 99.0% and 94.8% | signoff-partition-4, signoff-top-2 (RTL and bench unchanged since) |
+| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +39.5 ps in func and bist; capture -3.8 ps on one path into `u_part3/bist_mode` | signoff-partition-4, signoff-top-3 |
+| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +2.1 ps | signoff-partition-4, signoff-top-3 |
+| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 75.3 ps at SS and 60.7 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-3 |
+| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in func, shift and bist at SS and FF (setup +40.0 ps, hold +2.1 ps at worst); capture at SS misses setup by 5.5 ps on one path | route-top-3 |
+| partition utilization | 53% | 53.6% placed, 53.7% routed | | signoff-partition-4 |
+| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-3 |
+| outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | signoff goals |
+| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-3 |
+| hold-buffer area | under 10% of cell area | 1.55% routed | 1.57% routed | signoff-partition-4, route-top-3 |
+| scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, one lockup latch, longest hop 33.6 um | make LEVEL-floorplan-check |
+| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-3 |
+| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-4, signoff-top-3 |
+| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.40% (VDD), 1.64% (VSS) at 218.1 mW | make ir-design-point, route-top-3 |
+| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-4, signoff-top-3 |
+| DRC and LVS | no error beyond a stock block's | pass | LVS passes; DRC found no marker in 310 of 1,548 windows | signoff-partition-4, signoff-top-3 (LVS), signoff-top-2 (DRC) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: setup in capture (-3.8 ps, one path) and slew on 6 pins, both in signoff/pending | signoff-partition-4, signoff-top-3 |
 
 ![routed top](runs/hj_engine_routed.png)
 
@@ -37,21 +39,25 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 
 The RTL is frozen at commit f00ff41, the last change to rtl/: from then on an RTL change needs a reason from a report, a review or a failing test (doc/specification.rst, RTL freeze).
 
-The partition is signed off: its whole sign-off run passes (signoff-partition-3) and is recorded in runs/signoff.csv. The top is routed to GDS and has had its first whole sign-off run (signoff-top-1), which fails. The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um notch (doc/specification.rst, Outline). What is open stands in signoff/pending with its figure:
+The partition is signed off: signoff-partition-4 passes whole and its figures are recorded in runs/signoff.csv. The top is not signed off. Its layout (route-top-3) routes with no router marker, and its whole sign-off run with `--record` (signoff-top-3) passes every check but two, which stand in signoff/pending with their figures and causes:
 
-- The top's routing: 827 router markers, 29 shorts and 43 DRC markers in the sampled windows, most of them at the east end of the channel between `u_part0` and `u_part1`, where its global route stays over capacity, beside the staging register files' pins and at the notch corner. Starting `u_part1`'s response registers above `u_part0`, as the plan suggests, did not move their nets onto M7 over `u_part0` (route-top-1).
-- The top's supply drop: 3.65% on VDD on the workload and 4.79% at the design point, against 2.5%, at the north-east corner of the hub by the staging register files, whose nearest VDD bump of the checkerboard is 70 um away.
-- The top's hold at FF on the ingress ports (-22.8 ps, 198 endpoints) and slew on the partitions' `scan_mode` pins: the ECO stage repaired on the router's extraction, which read these paths 25 ps better than the sign-off.
-- The top's row in runs/signoff.csv waits for its checks to pass.
+- slew on six pins at SS, the inputs of the buffers beside the partitions' `scan_mode` pins (worst 0.97 ns against 0.32 ns): the repair leaves the nets behind the `scan_mode` and `scan_en` port buffers unbuffered, because case analysis holds them in every mode. Three attempts have not closed this (runs/closure-electrical.rst).
+- setup in capture at SS, 3.8 ps short on one path, from the BIST mode register to `u_part3`'s `bist_mode` pin, which the ECO's setup repair could not shorten. Flat timing finds the same path 5.5 ps short.
+
+The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um notch (doc/specification.rst, Outline), within the specification's 152,300 um2 for the bounding rectangle.
+
+The closure of the first routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
-  - The partition's setup margin is 4 ps, on its worst path from the `rst_n` port through the reset fan-out, which the partition does not register at its edge.
-  - The top has 20,091 cells after synthesis, 25% over its planned 16,000.
+  - The top's global route ends with a few gcells one track over (18 in route-top-3), at the notch corner and at the east edge of the region above `u_part0`, which detailed routing clears; the flow's overflow limit is 24, not 0, and the repairs on the global routes stay off (a trial with them on overflowed 527 gcells).
+  - The design point leaves 0.1% of drop margin at the hub's north-east corner, whose nearest VDD bumps stand 59 um away (route-top-2).
+  - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
+  - The top has about 20,200 cells after synthesis, 26% over its planned 16,000.
   - The bench's March model assumes that failures from engines of different depths never fall in one cycle, so the record's order between the partitions' and the top's engines within one cycle is not tested.
-  - The sign-off DRC deck runs on a sample of windows: 42 of 210 in the partition, where a second sample (seed 5) also passed, and 310 of 1,548 in the top.
-  - The flat timing in shift leaves out the 3,168 registers behind clock gates whose test enable shift holds at 1, because the timer passes no edge through such a gate.
+  - The sign-off DRC deck runs on a sample of windows: 42 of 210 in the partition and 310 of 1,548 in the top.
   - The partition's `rsp_seq` output is left open at the top, so the one partition mutant that only it shows survives.
+  - The flow's worst shift setup path is a `scan_out` port while the sign-off's is an internal one, so their shift setup figures differ by up to 52 ps (both above +400 ps).
 
 ## Layout of the repository
 
@@ -66,7 +72,7 @@ The partition is signed off: its whole sign-off run passes (signoff-partition-3)
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's locked limits, and the pending list |
 | `designs/` | the design description of each level read by the sign-off command |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, test, integration notes, design review |
 | `runs/` | the run table, run records, placed pictures and report excerpts |
 
 ## Building
@@ -82,6 +88,9 @@ make flat-timing               # both levels flat, every mode at SS and FF, with
 make ir-design-point           # the static drop of each level at 1.25 times the greater of probe and BIST power
 make scan-shift                # all 40 scan chains of the final netlists, shifted in simulation
 make bump-sources              # regenerate signoff/hj_engine.bumps.toml from the top's grid
+make timing-correlation        # the ECO's last slack against the last sign-off run, by mode and corner
+make chains                    # scan chain definitions of both levels for the hand-off, in build/handoff/chains
+make handoff                   # hand-off views of both levels and their read-back, in build/handoff
 ```
 
-`make test` runs the sign-off command's lock, design, bench and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of that netlist against the RTL, `signoff run --early` on both levels and the floorplan check. It closes with a line `N passed, N failed`.
+`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the sign-off command's lock, design, bench and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of that netlist against the RTL, `signoff run --early` on both levels and the floorplan check. It closes with a line `N passed, N failed`.
