@@ -288,15 +288,15 @@ Clocks and resets
      - domain
    * - ``clk``
      - 1.0 ns, 10 ns in scan shift
-     - 465 ps at SS, 261 ps at FF (route-top-1)
+     - 459 ps at SS, 252 ps at FF (route-top-3)
      - datapath, partitions, registers, BIST engines and failure record
    * - ``pclk``
      - 10 ns, driven in phase with ``clk`` in scan shift
-     - 456 ps at SS (route-top-1)
+     - 470 ps at SS, 237 ps at FF (route-top-3)
      - APB side of the bridge
    * - ``tck``
      - 20 ns (50 MHz at most)
-     -
+     - 167 ps at SS, 89 ps at FF (route-top-3)
      - TAP controller and its registers
 
 The three clocks are asynchronous to each other outside scan shift, and the engine crosses between them through its own two-flop synchronizers, so the chip needs no phase relation between them. In scan shift the tester drives ``pclk`` with ``clk``, in phase, because the chains pass between the two domains.
