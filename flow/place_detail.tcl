@@ -5,9 +5,30 @@ read_timing_libraries SS
 read_constraints
 set_repair_cells
 
+# Static controls
+# Case analysis holds scan_mode, scan_en and the BIST select constant in func, and the repair leaves a net that
+# it holds constant with all its loads: behind the scan_mode port an INVx1 drove the wires to all four
+# partitions' pin buffers, 0.97 ns of slew at SS against 0.32 (signoff-top-3). Where a level lists these
+# controls (static_controls: ports and pins), their case analysis is lifted for the repair of slew,
+# capacitance and fanout, so that each net behind them is buffered for its sinks, and the constraints are read
+# again after it.
+proc repair_static_trees {} {
+  if {![info exists ::static_controls]} {
+    repair_static_nets
+    return
+  }
+  unset_case_analysis [get_ports [dict get $::static_controls ports]]
+  unset_case_analysis [get_pins [dict get $::static_controls pins]]
+  # Without new parasitics the repair still took the nets as constant and left the scan_mode port's net to
+  # all four partitions unbuffered (trial layout).
+  estimate_parasitics -placement
+  repair_static_nets
+  read_constraints
+}
+
 # Repair and legalize
 estimate_parasitics -placement
-repair_static_nets
+repair_static_trees
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
@@ -37,7 +58,7 @@ if {[info exists block_static_pins]} {
   }
   detailed_placement
   estimate_parasitics -placement
-  repair_static_nets
+  repair_static_trees
   detailed_placement
 }
 
