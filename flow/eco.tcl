@@ -14,6 +14,74 @@ set eco_corners {SS FF}
 set setup_margin [expr {$design eq "hj_partition" ? 10 : 0}]
 set report $build_dir/10_eco.rpt
 
+# Setup ends that the repair leaves
+# The repair weighs each change against its area, and on the top's path from the BIST select register to
+# u_part3/bist_mode, a chain of small buffers that missed by 3.9 ps in capture at SS, it took every change back
+# (route-top-3). Each buffer or inverter on the worst path to an end that still misses then steps up in size,
+# within its kind and threshold, while a step gains the end half a picosecond or more, until the end has the
+# target in hand. On route-top-3's routed database the inverter behind the register, INVx2 to INVx6, took that
+# end to +32.7 ps (trial session on sign-off's extraction).
+set late_path_sizes {
+  BUF {2 3 4 4f 5 6f 8 10}
+  INV {1 2 3 4 5 6}
+}
+
+proc worst_setup_slack {end} {
+  set path [lindex [find_timing_paths -path_delay max -to $end -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+proc size_up_failing_ends {target} {
+  set resized {}
+  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        continue
+      }
+      set master [get_property $inst ref_name]
+      if {![regexp {^(BUF|INV)x(\w+)_ASAP7_75t_(R|L)$} $master -> kind size vt]} {
+        continue
+      }
+      set sizes [dict get $::late_path_sizes $kind]
+      if {$size ni $sizes} {
+        continue
+      }
+      set best_master $master
+      set best_slack [worst_setup_slack $end]
+      foreach larger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
+        set candidate ${kind}x${larger}_ASAP7_75t_$vt
+        replace_cell $inst $candidate
+        set slack [worst_setup_slack $end]
+        if {$slack < $best_slack + 0.5} {
+          break
+        }
+        set best_slack $slack
+        set best_master $candidate
+      }
+      replace_cell $inst $best_master
+      if {$best_master ne $master} {
+        lappend resized "[get_full_name $inst] $master -> $best_master"
+      }
+      if {$best_slack >= $target} {
+        break
+      }
+    }
+    puts [format "setup end %s: %.1f ps after sizing" [get_full_name $end] [worst_setup_slack $end]]
+  }
+  foreach line $resized {
+    puts "resized $line"
+  }
+  return [llength $resized]
+}
+
 proc run_session {args} {
   exec env {*}$args [info nameofexecutable] -exit $::eco_script >@ stdout 2>@ stderr
 }
@@ -114,6 +182,7 @@ if {$session eq "main"} {
       repair_static_nets
     }
     repair_timing -setup -setup_margin $setup_margin
+    size_up_failing_ends 5.0
   }
   unset_dont_use {HB*}
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
