@@ -23,7 +23,7 @@ set report $build_dir/10_eco.rpt
 # end to +32.7 ps (trial session on sign-off's extraction).
 set late_path_sizes {
   BUF {2 3 4 4f 5 6f 8 10}
-  INV {1 2 3 4 5 6}
+  INV {p33 p67 1 2 3 4 5 6}
 }
 
 proc worst_setup_slack {end} {
@@ -78,6 +78,99 @@ proc size_up_failing_ends {target} {
   }
   foreach line $resized {
     puts "resized $line"
+  }
+  return [llength $resized]
+}
+
+# Slew on the routes
+# The top repairs slew and capacitance after placement and after the tree, on estimated wires. In a build of
+# 788d995 the tree's repairs moved a buffer 64 um away from the INVxp33 that drives it, and sized the inverter
+# behind scan_mode down to INVxp33 on a net that case analysis holds constant: sign-off found 29 pins over the
+# slew limit at SS, up to 0.62 ns against 0.32. The router's own slew repair at this stage rebuffered
+# 2,800 nets of the top (see the repairs below). So the driver of each net over the limit, where it is a buffer or an
+# inverter, steps up in size within its kind and threshold until every pin of its net is under the target,
+# or the largest size is reached; its net is then routed again with the ECO's other changes. On that build's
+# routed database this took the 29 pins under the limit with 11 inverters one or two sizes up (trial session
+# on sign-off's extraction).
+# Case analysis holds scan_mode, scan_en and the BIST select constant in every mode, and the timer then reports
+# no slew on the nets behind them, where sign-off does. Where a level lists these controls (static_controls), the
+# search lifts their case analysis in every mode.
+proc lift_static_controls {} {
+  if {![info exists ::static_controls]} {
+    return
+  }
+  foreach mode [lsort -unique [concat [list $::mode] $::test_modes]] {
+    set_mode $mode
+    unset_case_analysis [get_ports [dict get $::static_controls ports]]
+    unset_case_analysis [get_pins [dict get $::static_controls pins]]
+  }
+  set_mode $::mode
+}
+
+proc worst_net_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $driver]] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+proc size_up_slow_drivers {target} {
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set drivers {}
+  set others {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      dict set others $name port
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      dict set others $name "no driving pin"
+      continue
+    }
+    dict set drivers [get_full_name $driver] $driver
+  }
+  set resized {}
+  dict for {name driver} $drivers {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch] || \
+      ![regexp {^(BUF|INV)x(\w+)_ASAP7_75t_(R|L)$} $master -> kind size vt] || \
+      $size ni [dict get $::late_path_sizes $kind]} {
+      dict set others $name $master
+      continue
+    }
+    set sizes [dict get $::late_path_sizes $kind]
+    set best_master $master
+    set best_slew [worst_net_slew $driver]
+    foreach larger [lrange $sizes [expr {[lsearch -exact $sizes $size] + 1}] end] {
+      if {$best_slew <= $target} {
+        break
+      }
+      set candidate ${kind}x${larger}_ASAP7_75t_$vt
+      replace_cell $inst $candidate
+      set slew [worst_net_slew $driver]
+      if {$slew < $best_slew} {
+        set best_slew $slew
+        set best_master $candidate
+      }
+    }
+    replace_cell $inst $best_master
+    lappend resized [format "%s %s -> %s, worst slew on its net %.1f ps" [get_full_name $inst] $master \
+      $best_master $best_slew]
+  }
+  foreach line $resized {
+    puts "resized for slew: $line"
+  }
+  dict for {name reason} $others {
+    puts "over the slew limit, not resized: $name ($reason)"
   }
   return [llength $resized]
 }
@@ -168,9 +261,9 @@ if {$session eq "main"} {
   # Repairs on the extracted routes
   # Setup is repaired at the slow corner, hold at both, and only the cells that the repairs add or resize may
   # move in legalization. The partition repairs slew and capacitance here too. The top repairs them after
-  # placement and after the tree only: here, the router's repair rebuffered 2,800 of its routed nets for its
-  # own edge rate into the partitions, which no limit asks for, and the route then had 3,556 markers (trial
-  # layout).
+  # placement and after the tree, and here only sizes up the drivers of nets over the slew limit
+  # (size_up_slow_drivers): the router's repair rebuffered 2,800 of the top's routed nets for its own edge rate
+  # into the partitions, which no limit asks for, and the route then had 3,556 markers (trial layout).
   # Registers keep their size: a resized flop took its clock net's wire with it, and the rerouted leaf
   # broke M1 spacing at the flops' clock pins some 2,700 times.
   set registers [all_registers]
@@ -187,6 +280,11 @@ if {$session eq "main"} {
   unset_dont_use {HB*}
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   set_dont_use {HB*}
+  # Slew last, with the static controls free, since nothing in this session is timed after it
+  if {$corner eq [lindex $eco_corners 0]} {
+    lift_static_controls
+    size_up_slow_drivers 280.0
+  }
 
   unset_dont_touch $registers
 
