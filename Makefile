@@ -277,11 +277,14 @@ $(addprefix ir-design-point-,$(LEVELS)): ir-design-point-%: build/%/10_eco.odb |
 bump-sources: build/hj_engine/10_eco.odb | $(LIB_STAMP)
 	$(call level_env,hj_engine) DB=$< BUMPS_TOML=signoff/hj_engine.bumps.toml $(LAYOUT) scripts/bump_sources.tcl
 
-# Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks
+# Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
+# SIGNOFF_ARGS passes options to the sign-off command: --release for the release run, --record to renew
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: build/hj_partition/final.def hj_partition-views build/hj_engine/final.def
-	signoff run -j $(NUM_CORES) signoff/hj_partition.toml
-	signoff run -j $(NUM_CORES) signoff/hj_engine.toml
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/hj_partition.toml
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/hj_engine.toml
 	$(MAKE) --no-print-directory flat-timing ir-design-point scan-shift reset-x $(addsuffix -targets,$(LEVELS)) \
 	  $(addsuffix -floorplan-check,$(LEVELS)) timing-correlation
 
