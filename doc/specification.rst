@@ -235,7 +235,7 @@ Every place where the top's buses meet has a track budget: the nets that cross i
 after the supply straps and the global router's reserve. Channels and the corridor run sideways on M2, M4 and
 M6, the hub column and the partitions' channels upward on M3, M5 and M7, and over a partition only M7 is
 free. A place should stay under 80% of its tracks and each layer under 90%, so that pins and turns have room.
-The table below is written by scripts/track_budget.py from the global route of the top that route-top-3
+The table below is written by scripts/track_budget.py from the global route of the top that route-top-4
 records.
 
 .. list-table::
@@ -254,7 +254,7 @@ records.
      - 254
      - 608
      - 42%
-     - M4, 45%
+     - M2, 46%
    * - over u_part0, mid-height
      - 133.92
      - M7
@@ -265,9 +265,9 @@ records.
    * - channel u_part1/u_part2
      - 11.88
      - M3, M5, M7
-     - 43
+     - 50
      - 564
-     - 8%
+     - 9%
      - M7, 13%
    * - channel u_part2/u_part3
      - 11.90
@@ -279,27 +279,27 @@ records.
    * - corridor at the notch corner
      - 28.08
      - M2, M4, M6
-     - 981
+     - 975
      - 1441
      - 68%
-     - M6, 83%
+     - M6, 85%
    * - junction into the hub column
      - 78.62
      - M3, M5, M7
-     - 2105
+     - 2127
      - 3737
-     - 56%
-     - M3, 79%
+     - 57%
+     - M3, 78%
    * - strip above u_part0, east end
      - 46.44
      - M2, M4, M6
-     - 881
+     - 870
      - 2383
      - 37%
      - M6, 44%
 
-The corridor's M6 (83%) and the junction's M3 (79%) are the fullest layers. Both were routed without a
-marker in route-top-2 and route-top-3.
+The corridor's M6 (85%) and the junction's M3 (78%) are the fullest layers. Both were routed without a
+marker in route-top-2, route-top-3 and route-top-4.
 
 Outline
 ~~~~~~~

@@ -31,6 +31,35 @@ Fixes
    placement, with its net kept, and the static nets are repaired again up to those buffers
    (flow/place_detail.tcl, ``block_static_pins``).
 
+The third fix moved the miss from the partitions' pins to the inputs of their new buffers: the wire from the
+port buffer of ``scan_mode`` to those buffers was still unbuffered.
+
+Fourth attempt: the static controls' case analysis lifted
+---------------------------------------------------------
+
+A look at route-top-3's database showed that all six pins over the limit were on one net, the ``scan_mode``
+port's own, which ran from the port to an inverter in the hub and the four BUFx4 beside the partitions' pins,
+across 240 um of the hub, with no buffer. The repair at placement (with the option that buffers nets of ports
+under case analysis) left it so, and so did every later repair, because case analysis holds ``scan_mode``
+constant in every mode.
+
+4. The top now lists its static controls in its settings (``static_controls`` in flow/hj_engine.vars: the ports
+   ``scan_mode`` and ``scan_en`` and the BIST select register's output). Placement lifts their case analysis,
+   takes new parasitics (without them the repair still took the nets as constant, in a trial session),
+   repairs slew, capacitance and fanout, and reads the constraints again; it does so at both of its repairs
+   (flow/place_detail.tcl, commit 788d995). The ``scan_mode`` port's net became a tree of five buffers to
+   the partitions' pin buffers.
+5. The build of 788d995 then failed slew on 29 other pins at SS, up to 0.62 ns, in a run of the sign-off's
+   electrical and slack checks alone. Ten INVxp33 in the request-stage logic of ``u_part0``'s channel drove
+   nets over the limit (the worst one's load buffer had been moved 64 um away from it by the tree stage's
+   repairs, which the estimated wires passed), and the tree stage had sized the inverter behind
+   ``scan_mode`` down from INVx1 to INVxp33 on a net that case analysis holds constant, where the router's
+   timer reports no slew at all. The slow-corner ECO session now ends by lifting the static
+   controls' case analysis in every mode and stepping each buffer or inverter that drives a net over the
+   limit up in size, within its kind and threshold, until its net is under 280 ps; those nets are routed
+   again with the ECO's other changes (flow/eco.tcl, commit 4ff5dda). On route-top-4 it resized those 11
+   inverters, one or two sizes up.
+
 Result
 ------
 
@@ -41,18 +70,14 @@ Result
      - signoff-top-1
      - signoff-top-2
      - signoff-top-3
+     - signoff-top-4
    * - pins over the slew limit at SS
      - 15, worst 0.94 ns
      - 8, worst 0.70 ns
      - 6, worst 0.97 ns at the input of the buffer beside ``u_part3/scan_mode``
+     - SLEW4
    * - electrical check
      - fail
      - fail
      - fail, in signoff/pending
-
-The third fix moved the miss from the partitions' pins to the inputs of their new buffers: the wire from the
-port buffer of ``scan_mode`` to those buffers is still unbuffered. The nets behind the port buffers are held
-constant by case analysis in every mode, and the router's repair buffers a constant net only where it is the
-port's own net. Three different attempts have not closed the class, so it stays in signoff/pending with the
-best figure (6 pins, 0.97 ns). The next attempt is to lift the case analysis on ``scan_mode`` and ``scan_en``
-for the repair alone, so that the whole tree of each static net is buffered for its sinks.
+     - ELEC4

@@ -119,3 +119,31 @@ and the sign-off's an internal one, both hundreds of ps from zero; bist reads as
 within 0.3 ps (signoff-partition-4). The ingress hold misses are gone: hold at FF is +2.5 ps in every mode
 but shift (+2.9 ps), and the ECO added 6 delay cells at FF and none at SS. Hold buffers take 3.75% of the top's
 cell area (limit 10%).
+
+Setup in capture into ``u_part3/bist_mode``
+------------------------------------------
+
+signoff-top-3 missed setup in capture at SS by 3.8 ps on one path, from the BIST select register in the hub
+to ``u_part3/bist_mode``, across the hub and the corridor:
+
+.. code-block:: text
+
+   fail setup/capture/SS: -0.003768 ns (at least 0), u_test.u_bist_ctrl.bist_mode$_DFFE_PP_/QN to
+        u_part3/bist_mode; 1 of 16341 endpoints miss
+
+The path ran through the select register's QN (23 loads, 179 ps), an INVx2 with 18 loads and seven small
+buffers that the slew repair had placed (BUFx2 and BUFx3, one of them driving 19 fF). The select is held by
+case analysis in func, so the placement's setup repair never saw the path; the tree stage's repair, which
+times the test modes too, left it at -23.4 ps while it worked on worse ends, and the ECO's setup repair took
+every change on it back (RSZ-0062; a trial of the ECO with a higher weight of period against area changed
+nothing either).
+
+Two changes:
+
+1. The placement's repair of the static controls' nets with their case analysis lifted (runs/
+   closure-electrical.rst) rebuilt the select's net too. In route-top-4 the tree stage's repair closed capture
+   setup (+4.6 ps after the tree), and after the ECO setup at SS is +34.9 ps in every mode but shift.
+2. The ECO stage now steps up in size the buffers and inverters on the worst path to each setup end that the
+   repair leaves, until the end has 5 ps in hand (flow/eco.tcl, commit feefc37). In a trial session on
+   route-top-3's routed database and sign-off's extraction this took the INVx2 to INVx6 and the end from
+   -3.9 ps to +32.7 ps. route-top-4 left it no end to work on.
