@@ -284,20 +284,22 @@ Clocks and resets
 
    * - clock
      - period
-     - mean insertion delay at the registers
+     - insertion delay at the registers' clock pins, least to most
      - domain
    * - ``clk``
      - 1.0 ns, 10 ns in scan shift
-     - 459 ps at SS, 252 ps at FF (route-top-3)
+     - 397 to 534 ps at SS, 223 to 312 ps at FF (route-top-4)
      - datapath, partitions, registers, BIST engines and failure record
    * - ``pclk``
      - 10 ns, driven in phase with ``clk`` in scan shift
-     - 470 ps at SS, 237 ps at FF (route-top-3)
+     - 433 to 505 ps at SS, 219 to 254 ps at FF (route-top-4)
      - APB side of the bridge
    * - ``tck``
      - 20 ns (50 MHz at most)
-     - 167 ps at SS, 89 ps at FF (route-top-3)
+     - 158 to 185 ps at SS, 85 to 99 ps at FF (route-top-4)
      - TAP controller and its registers
+
+The insertion delays are the timer's clock latency report (rising edge, network latency, no derate) on both levels' hand-off netlists and the slow and fast SPEF, in the functional mode, flat; the clk range takes in the partitions' registers and the macros.
 
 The three clocks are asynchronous to each other outside scan shift, and the engine crosses between them through its own two-flop synchronizers, so the chip needs no phase relation between them. In scan shift the tester drives ``pclk`` with ``clk``, in phase, because the chains pass between the two domains.
 
@@ -462,7 +464,7 @@ Each view is read back by what takes it in, and each reading session leaves one 
 - KLayout reads the GDS and fails unless its one top cell has the LEF's size, and unless the top holds the partition's layout.
 - scripts/compare_port_arcs.tcl compares the top's port slacks through its own Liberty view with flat timing of both levels' netlists and SPEFs at SS (scripts/port_timing.tcl, with zero budgets at every port). It fails where a port group differs by more than 10 ps, or where a port is timed on one side only.
 
-The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's build folder from the final databases of both levels (route-top-3 and the partition of signoff-partition-4) and read back:
+The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's build folder from the final databases of both levels (route-top-4 and the partition of signoff-partition-4) and read back:
 
 .. list-table::
    :header-rows: 1
@@ -475,30 +477,30 @@ The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's
      - pass
    * - timer: func at SS, setup / hold
      - pass, +21.9 / +22.3 ps
-     - pass, +40.0 / +13.1 ps
+     - pass, +35.1 / +10.8 ps
    * - timer: func at TT
      - pass, +124.4 / +14.7 ps
-     - pass, +171.0 / +6.8 ps
+     - pass, +180.0 / +7.5 ps
    * - timer: func at FF
      - pass, +177.2 / +9.4 ps
-     - pass, +241.4 / +1.0 ps
+     - pass, +229.6 / +2.1 ps
    * - timer: shift at SS
      - pass, +784.3 / +25.2 ps
-     - pass, +484.0 / +20.4 ps
+     - pass, +477.1 / +21.0 ps
    * - timer: capture at SS
      - pass, +21.9 / +22.3 ps
-     - pass, -3.8 / +13.1 ps
+     - pass, +35.1 / +10.8 ps
    * - timer: bist at SS
      - pass, +21.9 / +22.3 ps
-     - pass, +40.0 / +13.1 ps
+     - pass, +35.1 / +10.8 ps
    * - KLayout: GDS
      - pass, 133.92 x 146.88 um
      - pass, 429.84 x 354.24 um, the partition placed four times
    * - port arcs of the top's view against flat timing at SS
      -
-     - pass, worst group 6.3 ps (TAP hold), every group within 10 ps
+     - pass, worst group 6.5 ps (TAP hold), every group within 10 ps
 
-A read-back passes when each view is read without error and every driver with a load is annotated; the slack is reported, not judged. The top's capture-mode setup miss is the path into ``u_part3``'s ``bist_mode`` pin that signoff/pending lists.
+A read-back passes when each view is read without error and every driver with a load is annotated; the slack is reported, not judged.
 
 .. list-table:: Port slack through the view less flat slack at SS, ps
    :header-rows: 1
@@ -511,32 +513,32 @@ A read-back passes when each view is read without error and every driver with a 
    * - ingress
      - 259
      - 259
-     - -0.82 (``s_axis_tready``)
-     - -0.32
+     - -0.98 (``s_axis_tready``)
+     - -0.43
    * - result
      - 259
      - 247
-     - -2.86 (``m_axis_tready``)
-     - -1.19
+     - -2.84 (``m_axis_tready``)
+     - -1.12
    * - APB
      - 81
      - 60
-     - -0.83
-     - -1.74 (``pslverr``)
+     - -0.78
+     - -1.81 (``pslverr``)
    * - TAP
      - 3
      - 3
-     - -0.39
-     - -6.34 (``tms``)
+     - -0.38
+     - -6.47 (``tms``)
    * - scan
      - 82
      - 82
-     - -4.77 (``scan_out[32]``)
-     - +3.34
+     - -4.75 (``scan_out[39]``)
+     - +3.16
    * - resets
      - 4
      - 4
-     - +0.20
+     - +0.18
      - not timed
 
 Open items
