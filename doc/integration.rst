@@ -3,7 +3,7 @@ Bourree-HJ integration notes
 
 Bourree-HJ reaches the chip as one hard block, ``hj_engine``, with the four copies of ``hj_partition`` already placed inside it. Its outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Every signal pin sits on the west, south or north edge of the L, the supply comes from bumps straight above it on M9, and the chip sees three clocks, four resets and the test ports. These notes give what the chip team needs to place, power, clock and time the engine, and how its views are built and checked.
 
-Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-4 and signoff-top-3 judged (runs/), from which the hand-off views below were built.
+Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-5 and signoff-top-4 judged (runs/), from which the hand-off views below were built.
 
 Outline
 -------
@@ -464,7 +464,7 @@ Each view is read back by what takes it in, and each reading session leaves one 
 - KLayout reads the GDS and fails unless its one top cell has the LEF's size, and unless the top holds the partition's layout.
 - scripts/compare_port_arcs.tcl compares the top's port slacks through its own Liberty view with flat timing of both levels' netlists and SPEFs at SS (scripts/port_timing.tcl, with zero budgets at every port). It fails where a port group differs by more than 10 ps, or where a port is timed on one side only.
 
-The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's build folder from the final databases of both levels (route-top-4 and the partition of signoff-partition-4) and read back:
+The hand-off views were built by ``make handoff`` on 2026-12-21 in the clean clone of runs/release-1.0.rst from the final databases of both levels (route-top-4 and the partition of signoff-partition-4) and read back:
 
 .. list-table::
    :header-rows: 1
@@ -544,9 +544,8 @@ A read-back passes when each view is read without error and every driver with a 
 Open items
 ----------
 
-These stand in signoff/pending and touch the integration:
+Both levels pass the sign-off whole (signoff-partition-5 and signoff-top-4), and signoff/pending is empty. What stays open and touches the integration:
 
-- Six pins are over the slew limit at SS, the inputs of the buffers beside the partitions' ``scan_mode`` pins (worst 0.97 ns against 0.32 ns at ``u_part3``). ``scan_mode`` is static in use, so the slow edge costs no timing, but the engine is not signed off until it is buffered.
-- Setup in capture at SS misses by 3.8 ps on the path from the BIST mode register to ``u_part3``'s ``bist_mode`` pin. In capture the tester clocks at 1.0 GHz, so a tester that captures that register should allow for it until it is repaired.
-
-Everything else that signoff-top-3 checks passes, and the views above carry the layout as it stands.
+- The top's global route ends with 7 gcells one track over at the notch corner and at the east edge of the region above ``u_part0`` (route-top-4), which detailed routing clears with no marker. A change of the top's floorplan near the notch should keep those tracks free.
+- The design point leaves 0.1% of the top's drop share at the hub's north-east corner (2.40% against 2.5% on VDD): the chip's bumps there should not stand further from the hub than the array of this note gives.
+- The sign-off's DRC deck runs on a sample of windows (42 of 210 in the partition, 310 of 1,548 in the top); a DRC run of the whole die at the chip level is still needed.

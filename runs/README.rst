@@ -116,5 +116,25 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 18
      - 0
      - 4,570
+   * - signoff-partition-5 (release 1.0)
+     - b1fb972, clean clone
+     - hj_partition
+     - GDS, whole sign-off with --record, then --release, SIGNOFF PASS
+     - +21.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,744
+   * - route-top-4 (signoff-top-4, release 1.0)
+     - 4ff5dda; again at b1fb972 in a clean clone, byte-identical
+     - hj_engine
+     - ECO and GDS, whole sign-off with --record, SIGNOFF PASS
+     - +35.1 (sign-off)
+     - 0
+     - +2.1 (FF)
+     - 7
+     - 0
+     - 4,578
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst and signoff-top-3.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst and release-1.0.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.

@@ -6,7 +6,7 @@ Bourree-HJ is a multi-column hash-join engine for a database accelerator, implem
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-4 and the top's from signoff-top-3 unless the row names another run.
+Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-5 and the top's from signoff-top-4 (both on commit b1fb972, runs/release-1.0.rst) unless the row names another run.
 
 | target | limit | hj_partition | hj_engine | run |
 |---|---|---|---|---|
@@ -14,24 +14,24 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | probe rate, at most one match a probe | 1000 per mille | | 1000 | signoff bench |
 | probe latency | 18 cycles at most | | 17 | signoff bench |
 | BIST run | 20,000 cycles at most | | 2,599 | signoff bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-4, signoff-top-3 |
-| coverage | 90% of lines and branches | 100% and 100% | 99.0% and 94.8% | signoff-partition-4, signoff-top-3 |
-| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +39.5 ps in func and bist; capture -3.8 ps on one path into `u_part3/bist_mode` | signoff-partition-4, signoff-top-3 |
-| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +2.1 ps | signoff-partition-4, signoff-top-3 |
-| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 75.3 ps at SS and 60.7 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-3 |
-| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in func, shift and bist at SS and FF (setup +40.0 ps, hold +2.1 ps at worst); capture at SS misses setup by 5.5 ps on one path | route-top-3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-5, signoff-top-4 |
+| coverage | 90% of lines and branches | 100% and 100% | 99.0% and 94.8% | signoff-partition-5, signoff-top-4 |
+| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +35.1 ps in func, capture and bist | signoff-partition-5, signoff-top-4 |
+| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +2.1 ps | signoff-partition-5, signoff-top-4 |
+| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 71.4 ps at SS and 54.9 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-4 |
+| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +35.1 ps, hold +2.1 ps at worst) | make flat-timing, route-top-4 |
 | partition utilization | 53% | 53.6% placed, 53.7% routed | | signoff-partition-4 |
-| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-3 |
+| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-4 |
 | outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | signoff goals |
-| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-3 |
-| hold-buffer area | under 10% of cell area | 1.55% routed | 1.57% routed | signoff-partition-4, route-top-3 |
+| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-4 |
+| hold-buffer area | under 10% of cell area | 1.55% routed | 1.63% routed | signoff-partition-4, route-top-4 |
 | scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, one lockup latch, longest hop 33.6 um | make LEVEL-floorplan-check |
-| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-3 |
-| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-4, signoff-top-3 |
-| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.40% (VDD), 1.64% (VSS) at 218.1 mW | make ir-design-point, route-top-3 |
-| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-4, signoff-top-3 |
-| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-4, signoff-top-3 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; setup in capture (-3.8 ps, one path) and slew on 6 pins fail, both in signoff/pending | signoff-partition-4, signoff-top-3 |
+| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-4 |
+| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-5, signoff-top-4 |
+| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.40% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-4 |
+| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-5, signoff-top-4 |
+| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-5, signoff-top-4 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-partition-5, signoff-top-4 |
 
 ![routed top](runs/hj_engine_routed.png)
 
@@ -39,19 +39,18 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 
 The RTL is frozen at commit f00ff41, the last change to rtl/: from then on an RTL change needs a reason from a report, a review or a failing test (doc/specification.rst, RTL freeze).
 
-The partition is signed off: signoff-partition-4 passes whole and its figures are recorded in runs/signoff.csv. The top is not signed off. Its layout (route-top-3) routes with no router marker, and its whole sign-off run with `--record` (signoff-top-3) passes every check but two, which stand in signoff/pending with their figures and causes:
-
-- slew on six pins at SS, the inputs of the buffers beside the partitions' `scan_mode` pins (worst 0.97 ns against 0.32 ns): the repair leaves the nets behind the `scan_mode` and `scan_en` port buffers unbuffered, because case analysis holds them in every mode. Three attempts have not closed this (runs/closure-electrical.rst).
-- setup in capture at SS, 3.8 ps short on one path, from the BIST mode register to `u_part3`'s `bist_mode` pin, which the ECO's setup repair could not shorten. Flat timing finds the same path 5.5 ps short.
+Both levels are signed off. A clean clone at commit b1fb972 with an empty build folder built both levels from the RTL to GDS and ran the sign-off command whole on each with `--record`: signoff-partition-5 and signoff-top-4 give SIGNOFF PASS, and their figures are in runs/signoff.csv. The project's own checks that `make signoff` runs next (flat timing of both levels in every mode at SS and FF, the drop at the design point, the scan shift through all 40 chains, the reset check, the target and floorplan checks, and the flow's correlation with the sign-off) all pass on the same databases. signoff/pending is empty. The release runs (`--release`, against the record) are in runs/release-1.0.rst.
 
 The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um notch (doc/specification.rst, Outline), within the specification's 152,300 um2 for the bounding rectangle.
 
-The closure of the first routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
+The closure of the routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
-  - The top's global route ends with a few gcells one track over (18 in route-top-3), at the notch corner and at the east edge of the region above `u_part0`, which detailed routing clears; the flow's overflow limit is 24, not 0, and the repairs on the global routes stay off (a trial with them on overflowed 527 gcells).
-  - The design point leaves 0.1% of drop margin at the hub's north-east corner, whose nearest VDD bumps stand 59 um away (route-top-2).
+  - The top's global route ends with a few gcells one track over (17 after the first route and 7 at the end in route-top-4), at the notch corner and at the east edge of the region above `u_part0`, which detailed routing clears; the flow's overflow limit is 24, not 0, and the repairs on the global routes stay off (a trial with them on overflowed 527 gcells).
+  - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.40% against 2.5% on VDD in route-top-4), whose nearest VDD bumps stand 59 um away.
+  - Two builds from the same commit give byte-identical databases and DEF, but not the same GDS bytes: the stream writer puts the date in the GDS header.
+  - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4); `signoff lock` in the project's checkout passes.
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
   - The top has about 20,200 cells after synthesis, 26% over its planned 16,000.
   - The bench's March model assumes that failures from engines of different depths never fall in one cycle, so the record's order between the partitions' and the top's engines within one cycle is not tested.
