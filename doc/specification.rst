@@ -131,7 +131,7 @@ Valid bits are 256 x 4 flops in each partition, so a clear takes one cycle.
 Slots per bucket
 ~~~~~~~~~~~~~~~~
 
-``SLOTS`` sits in ``hj_pkg`` and may be 2 to 4. The first synthesis at SS with ``SLOTS`` = 4 gave 11,040 cells for a partition, its 8 macros included, and 19,857 cells for the top with the partitions as black boxes (20,082 with the partition's timing view). The targets are 22,000 placed instances a partition and 16,000 at the top with its 40 macros. Fewer slots only move the partition further below its target, so ``SLOTS`` stays at 4, which also gives the planned 40 macros and 4,096 rows. The top is 25% over its target, mostly the 16-record return buffer (3,703 cells behind its clock gates) and the crossbar (2,245 cells), which the function needs. After placement, with taps and repair buffers, a partition has 14,485 instances and the top 31,487, or about 89,400 for the whole engine (run ``place-1`` in runs/).
+``SLOTS`` sits in ``hj_pkg`` and may be 2 to 4. The first synthesis at SS with ``SLOTS`` = 4 gave 11,040 cells for a partition, its 8 macros included, and 19,857 cells for the top with the partitions as black boxes (20,082 with the partition's timing view). The targets are 22,000 placed instances a partition and 16,000 at the top with its 40 macros. Fewer slots only move the partition further below its target, so ``SLOTS`` stays at 4, which also gives the planned 40 macros and 4,096 rows. The top is 25% over its target, mostly the 16-record return buffer (3,703 cells behind its clock gates) and the crossbar (2,245 cells), which the function needs. After placement, with taps and repair buffers, a partition has 14,485 instances and the top 31,487, or about 89,400 for the whole engine (run ``place-1`` in runs/). In the signed-off layouts (signoff-partition-5 and signoff-top-4), counted in the final DEFs without filler and decap cells, a partition has 14,891 placed instances (12,225 standard cells, 2,658 taps and its 8 macros) and the top 34,623 (27,474 cells, 7,141 taps and 8 macros), or 94,187 for the whole engine with its 40 macros, against the planned 22,000, 16,000 and about 104,000. The partition stays under its plan because ``SLOTS`` is at its maximum and the function needs no more; the top is over its plan already after synthesis (the return buffer and the crossbar), and the layout adds its 7,141 taps and the buffers of its clock tree and repairs; the engine as a whole is under its plan by the partitions' margin. Nothing was added or removed to meet the planned figures.
 
 Clocks, resets and modes
 ------------------------

@@ -20,6 +20,7 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | routed hold slack, every mode at FF | 0 or better | +6.3 ps | +2.1 ps | signoff-partition-5, signoff-top-4 |
 | clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 71.4 ps at SS and 54.9 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-4 |
 | flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +35.1 ps, hold +2.1 ps at worst) | make flat-timing, route-top-4 |
+| size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 34,623: 27,474 cells, 7,141 taps, 8 macros (20,226 after synthesis); the whole engine 94,187 with its 40 macros | final DEFs of signoff-partition-5 and signoff-top-4 |
 | partition utilization | 53% | 53.6% placed, 53.7% routed | | signoff-partition-4 |
 | channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-4 |
 | outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | signoff goals |
