@@ -13,7 +13,7 @@ Cause
 
 ``scan_mode`` and ``scan_en`` are held by case analysis in every mode but the one that toggles them, and the
 router's repair leaves nets of ports under case analysis with all their loads unless told otherwise
-(RSZ-9702). Placement repaired them with that option, but the tree stage's repair and the global-route
+(a warning in its log). Placement repaired them with that option, but the tree stage's repair and the global-route
 repairs did not, and the long wires to the partitions' pins ended unbuffered.
 
 Fixes
@@ -75,9 +75,12 @@ Result
      - 15, worst 0.94 ns
      - 8, worst 0.70 ns
      - 6, worst 0.97 ns at the input of the buffer beside ``u_part3/scan_mode``
-     - SLEW4
+     - none; worst 0.262 ns at SS, capacitance 11.6 fF at worst (limit 23.0 fF)
    * - electrical check
      - fail
      - fail
      - fail, in signoff/pending
-     - ELEC4
+     - pass, 25 of 25 items; the pending row is removed
+
+The fourth and fifth changes closed the class: signoff-top-4 passes the electrical check in every mode and
+corner (runs/signoff-top-4.rst).

@@ -135,7 +135,7 @@ The path ran through the select register's QN (23 loads, 179 ps), an INVx2 with 
 buffers that the slew repair had placed (BUFx2 and BUFx3, one of them driving 19 fF). The select is held by
 case analysis in func, so the placement's setup repair never saw the path; the tree stage's repair, which
 times the test modes too, left it at -23.4 ps while it worked on worse ends, and the ECO's setup repair took
-every change on it back (RSZ-0062; a trial of the ECO with a higher weight of period against area changed
+every change on it back (its log names no change that improved the slack; a trial of the ECO with a higher weight of period against area changed
 nothing either).
 
 Two changes:

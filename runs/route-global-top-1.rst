@@ -21,6 +21,6 @@ The top was taken from place-1 through its clock tree and global route, with the
 
 The overflow sits where ``u_part1``'s request and response buses turn into the channel under ``u_part0`` and at the corridor's mouth, on the horizontal layers M2, M4 and M6. The plan routes ``u_part1``'s response over ``u_part0`` on M7, and M7 is nearly empty (5% used), so the pins of ``u_part1``'s response group must be reachable from M7 and the buses steered there. The clock tree ends at the partitions' clock pins 340 ps before the top's farthest flops, while the partition adds only about 210 ps inside, so the top is not yet balanced against the partition's insertion delay.
 
-A detailed route of this database, run by hand, stopped at once with DRT-0073: 918 pins of the mirrored partitions ``u_part2`` and ``u_part3`` lie on no routing track. The mirrored copies must be placed on the track grid, which the floorplan's partition placement does not yet ensure.
+A detailed route of this database, run by hand, stopped at once: 918 pins of the mirrored partitions ``u_part2`` and ``u_part3`` lie on no routing track. The mirrored copies must be placed on the track grid, which the floorplan's partition placement does not yet ensure.
 
 Not run: detailed route, extraction, GDS and a sign-off run of the top.

@@ -55,7 +55,7 @@ The two misses were written into signoff/pending while the run went on, so it re
 than open items; they stand there now. Everything else passes, the outline goals included (152,267 um2 for the
 bounding rectangle, at most 152,300). Their causes are in runs/closure-electrical.rst and in the row of
 the slack: the path from the BIST mode register in the hub to ``u_part3``'s pin crosses the corridor, and the
-ECO's setup repair at SS made no change that paid (RSZ-0062).
+ECO's setup repair at SS made no change that paid.
 
 The ECO of route-top-3 against this run, on the same layout (``make timing-correlation``, ps):
 
