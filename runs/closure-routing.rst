@@ -92,4 +92,4 @@ Result
      - 827 markers, 29 shorts, 43 markers
      - see runs/signoff-top-2.rst
 
-Not done: the global route still ends with 12 overflows, so the flow's overflow limit stays above zero (16); the router clears them.
+Not done: the global route still ends with one-track overflows (12 in route-top-2, 17 after the first route and 7 at the end in route-top-4: at the notch corner, at the east edge of the region above ``u_part0`` and one on M7 over ``u_part2``, runs/hj_engine_route_global_congestion.png), so the flow's overflow limit stays above zero (24 in flow/hj_engine.vars) and the global-route repairs stay off; the router clears them with no marker, and signoff-top-4 passes routing, LVS and DRC.
