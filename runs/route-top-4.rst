@@ -49,6 +49,6 @@ hj_engine_route_global_congestion.png and hj_engine_p0_p1_channel_overflow.png.
      - 33,027, 0.759
 
 The flow's overflow limit for the top stays at 24 (flow/hj_engine.vars), and the global-route repairs stay
-off: the closure asks for 0 and for the repairs on, and this is not met (README, What is open). Detailed
+off: the closure asks for 0 and for the repairs on, and this is not met (README, Known weaknesses). Detailed
 routing clears the one-track overflows with no marker. The track budget in the specification (Routing
 budget) is written from this layout's guides.
