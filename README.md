@@ -55,6 +55,7 @@ The closure of the routed top's misses is recorded class by class in runs/: rout
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
   - The top has about 20,200 cells after synthesis, 26% over its planned 16,000.
   - The bench's March model assumes that failures from engines of different depths never fall in one cycle, so the record's order between the partitions' and the top's engines within one cycle is not tested.
+  - The sign-off's RTL-to-netlist check of the top settles 26 of its 24,718 compare points, the CRC-32C hash outputs (`u_hash.out_hash`), on 20,000 random cycles, not by proof (signoff-top-2 to signoff-top-4); the project's own equivalence check covers the partition only, so nothing of the project's proves those points either.
   - The sign-off DRC deck runs on a sample of windows: 42 of 210 in the partition and 310 of 1,548 in the top.
   - The partition's `rsp_seq` output is left open at the top, so the one partition mutant that only it shows survives.
   - The flow's worst shift setup path is a `scan_out` port while the sign-off's is an internal one, so their shift setup figures differ by up to 52 ps (both above +400 ps).
