@@ -44,12 +44,21 @@ runs, step by step so that the partition's sign-off could run beside the top's l
      - SIGNOFF PASS, 28 passed, the record check among them (18 of 18 figures as recorded)
    * - top, release bars against the record
      - ``signoff run -j 4 --release --out build/signoff-release/hj_engine signoff/hj_engine.toml``
-     - TOPRELEASE_TIME
-     - TOPRELEASE_RESULT
+     - 66 min
+     - SIGNOFF PASS, 29 passed, the record check among them (19 of 19 figures as recorded)
+
+Both release runs pass; their logs are signoff/hj_partition-release-1.0.log and signoff/hj_engine-release-1.0.log
+in this folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS hj_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hj_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The sign-off command refuses ``--release`` together with ``--record`` (a release compares its figures with the
 record, which a run of its own has to write), so each level ran twice: once to record, and once, after the
-record was committed and pulled into the clone, under the release bars. The release runs wrote to folders of
+record was committed (ce9232d, which changes only records and documents against b1fb972) and pulled into the
+clone, under the release bars. The release runs wrote to folders of
 their own so that the own checks could read the recorded runs' netlists and parasitics while they ran. The
 clone lies outside the project's parent folder, so the lock check had nothing to compare with (N/A in every
 run); ``signoff lock`` in the project's own checkout passed (0 of 2 locked files missing or changed).

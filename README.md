@@ -40,7 +40,7 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 
 The RTL is frozen at commit f00ff41, the last change to rtl/: from then on an RTL change needs a reason from a report, a review or a failing test (doc/specification.rst, RTL freeze).
 
-Both levels are signed off. A clean clone at commit b1fb972 with an empty build folder built both levels from the RTL to GDS and ran the sign-off command whole on each with `--record`: signoff-partition-5 and signoff-top-4 give SIGNOFF PASS, and their figures are in runs/signoff.csv. The project's own checks that `make signoff` runs next (flat timing of both levels in every mode at SS and FF, the drop at the design point, the scan shift through all 40 chains, the reset check, the target and floorplan checks, and the flow's correlation with the sign-off) all pass on the same databases. signoff/pending is empty. The release runs (`--release`, against the record) are in runs/release-1.0.rst.
+Both levels are signed off. A clean clone at commit b1fb972 with an empty build folder built both levels from the RTL to GDS and ran the sign-off command whole on each with `--record`: signoff-partition-5 and signoff-top-4 give SIGNOFF PASS, and their figures are in runs/signoff.csv. The project's own checks that `make signoff` runs next (flat timing of both levels in every mode at SS and FF, the drop at the design point, the scan shift through all 40 chains, the reset check, the target and floorplan checks, and the flow's correlation with the sign-off) all pass on the same databases. signoff/pending is empty. Release 1.0 is the design and flow of that commit: runs of the sign-off command under the release bars (`--release`, against the record) pass on both levels (runs/release-1.0.rst), and the tag `v1.0` marks the commit that records them.
 
 The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um notch (doc/specification.rst, Outline), within the specification's 152,300 um2 for the bounding rectangle.
 
