@@ -57,11 +57,17 @@ estimate_parasitics -global_routing
 report_corners $report "After global route"
 
 # Repairs on the global routes
-# A level may leave its repairs to the ECO stage (global_route_repairs 0): at the top they took the overflow
-# from 1,776 to 10,855, chasing a clock tree whose global routes read up to 300 ps slower than its estimate.
+# A level may leave its repairs to the ECO stage (global_route_repairs 0), or repair slew, capacitance and
+# fanout here to their limits alone (global_route_repairs limits): at the top the full repair buffered 6,562
+# nets into and over the partitions that no limit asked for, and the global route then overflowed on 1,728
+# gcell edges (trial on route-top-4's tree).
 global_route -start_incremental
-if {![info exists global_route_repairs] || $global_route_repairs} {
-  repair_static_nets
+if {![info exists global_route_repairs] || $global_route_repairs ne "0"} {
+  if {[info exists global_route_repairs] && $global_route_repairs eq "limits"} {
+    repair_static_nets_on_routes
+  } else {
+    repair_static_nets
+  }
   repair_timing -setup
   # Delay cells serve hold repair alone: as buffers on late paths they are slow.
   unset_dont_use {HB*}

@@ -106,6 +106,10 @@ proc read_constraints {} {
 proc repair_static_nets {} {
   repair_design
 }
+# The same on global routes, holding to the limits alone; the hooks may leave out repairs that no limit asks for.
+proc repair_static_nets_on_routes {} {
+  repair_static_nets
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
