@@ -68,14 +68,18 @@ if {![info exists global_route_repairs] || $global_route_repairs ne "0"} {
   } else {
     repair_static_nets
   }
-  repair_timing -setup
-  # Delay cells serve hold repair alone: as buffers on late paths they are slow.
-  unset_dont_use {HB*}
-  # At the top, ends that still meet the margin are left alone: padding them again after the tree's repair
-  # added over 3,000 cells there.
-  set hold_scope [expr {$design eq "hj_engine" ? "-hold_missed_only" : ""}]
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_scope
-  set_dont_use {HB*}
+  # A level may leave setup and hold to the ECO stage (global_route_timing_repair 0), which times on the
+  # sign-off's extraction.
+  if {![info exists global_route_timing_repair] || $global_route_timing_repair} {
+    repair_timing -setup
+    # Delay cells serve hold repair alone: as buffers on late paths they are slow.
+    unset_dont_use {HB*}
+    # At the top, ends that still meet the margin are left alone: padding them again after the tree's repair
+    # added over 3,000 cells there.
+    set hold_scope [expr {$design eq "hj_engine" ? "-hold_missed_only" : ""}]
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_scope
+    set_dont_use {HB*}
+  }
 }
 
 # Port buffers
