@@ -278,7 +278,11 @@ if {$session eq "main"} {
     size_up_failing_ends 5.0
   }
   unset_dont_use {HB*}
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  # The top keeps 5 ps of hold in hand here, against 2 ps before: at 2 ps the hand-off views of route-top-5
+  # read its ingress hold at FF 0.7 ps short (u_ingress.row_data), where the ECO read +1.0 ps. A trial at 5 ps
+  # ended at +3.3 ps hold at FF with setup unchanged and 0.3% more hold-buffer area.
+  set eco_hold_margin [expr {$design eq "hj_engine" ? 5 : $hold_margin}]
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
   set_dont_use {HB*}
   # Slew last, with the static controls free, since nothing in this session is timed after it
   if {$corner eq [lindex $eco_corners 0]} {
