@@ -92,4 +92,113 @@ Result
      - 827 markers, 29 shorts, 43 markers
      - see runs/signoff-top-2.rst
 
-Not done: the global route still ends with one-track overflows (12 in route-top-2, 17 after the first route and 7 at the end in route-top-4: at the notch corner, at the east edge of the region above ``u_part0`` and one on M7 over ``u_part2``, runs/hj_engine_route_global_congestion.png), so the flow's overflow limit stays above zero (24 in flow/hj_engine.vars) and the global-route repairs stay off; the router clears them with no marker, and signoff-top-4 passes routing, LVS and DRC.
+Zero overflow and the repairs on the global routes
+--------------------------------------------------
+
+The closure asks for a global route with no overflow, with the repairs on the global routes back on, and for
+the flow's limits at 0. route-top-4 met neither: its first route ended on 17 gcell edges one track over and the
+last (after the port buffers) on 7, with the repairs off and the flow's overflow limit at 24.
+
+.. code-block:: text
+
+   route-top-4, 8_route_global.rpt and its log:
+     17 gcell edges exceed the adjusted capacity by 17 tracks; all have free tracks.
+     Global route overflow: 7        (the route after the port buffers, repairs off)
+   trial top I, the same tree with the repairs on:
+     Found 5367 net(s) into or over blocks that need sharper edges.
+     Inserted 6705 buffers in 6562 nets.
+     Global route overflow: 1728
+
+Cause
+~~~~~
+
+The repairs. The router's repair of slew, capacitance and fanout also buffers, on global routes, every net into
+or over a partition for its own edge rate against switching neighbours, which no limit of the specification
+or the sign-off asks for: 6,562 nets on route-top-4's tree, and the global route then overflowed on 1,728 gcell
+edges (trial top I; an earlier trial with the repairs on overflowed 527). Repaired to the limits alone, the
+same step added 6 buffers and resized 15 cells. Setup and hold repaired on the global routes' estimate cost
+setup at sign-off: the top's global routes read the clock tree's latencies differently from the extraction
+(-30 ps hold at FF on 278 ends at global route in route-top-4, all met after the ECO), and the delay cells
+that the repair put in on that estimate sit on setup paths. In trial top M the worst setup path after the ECO,
+``u_return.read_pointer[3]`` to ``u_expand.row_payload[25]``, ends in three cells from that repair (125 ps),
+and setup at SS came to +10.9 ps against +34.9 ps in route-top-4; with the setup repair alone (trial top N),
+whose own hold padding does the same, +8.2 ps.
+
+The overflow that stays. Every edge left over is one track into the router's reserve (a quarter of M2 and M3,
+a tenth above); the router reports free tracks on all of them. They stand in two places, both on the columns of
+the M5 strap pairs (every 2.16 um, with a via stack to each rail, whose landing pads take M2 to M4 tracks):
+
+- the corridor by the notch corner, where the east-west buses of ``u_part2``, ``u_part3`` and the return buffer
+  cross the first strap pair east of the notch edge (x = 215.75 um) between y = 151 and 177 um: 960 nets across
+  the column in route-top-4's first route, against rows of 13 to 28 tracks after the reserve. The return buffer
+  (3,198 cells, x from 141 to 253 um) straddles the corner, so that its own nets cross there too. The detailed
+  route of route-top-4 used 906 of about 1,360 tracks across that column (M2 300, M4 358, M6 248);
+- the east end of the region above ``u_part0`` (x = 101.3 um, y = 311 to 321 um), where the channel stages'
+  buses leave the region for the hub.
+
+Attempts
+~~~~~~~~
+
+Each trial below started from route-top-4's clock tree (7_cts.odb) unless it says otherwise. The global-route
+trials K and L ran the stage's first route alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - global route overflow, first route and end
+     - after the ECO at SS and FF (sign-off's extraction)
+     - what it showed
+   * - trial top I
+     - repairs on, as in the partition
+     - 17 and 1,728
+     - not routed
+     - the router's cures of nets into and over the partitions (6,705 buffers)
+   * - trial top J
+     - the return buffer in a region of the hub column west of the notch corner (x 138 to 214 um, y 176 to
+       266 um), from the placement
+     - 125,935 tracks over at the first pass; stopped
+     - not routed
+     - the buffer piled up against the region's south edge beside the queue's register files, and the hub's
+       foot and ``u_part2``'s M7 overflowed
+   * - trial top K
+     - the via stacks from the rails to the two overflowing strap columns taken out (696 vias), global route
+       only
+     - 9 (first route)
+     - not routed
+     - the overflow moved to the next strap columns west, at x = 211.6 and 213.8 um in the hub's foot: the
+       whole band carries the buses at the reserve's edge
+   * - trial top L
+     - every second M6 strap pair in the corridor taken out (1,316 shapes), global route only
+     - 20 (first route)
+     - not routed
+     - nets moved onto the freed M6 and the overflow stayed on the strap columns
+   * - trial top M
+     - repairs on, slew, capacitance and fanout to their limits alone (617a2a4, 10 threads, whole top)
+     - 17 and 12
+     - setup +10.9 ps, hold +7.9 ps at SS and +2.4 ps at FF, hold buffers 2.51%, 0 router markers; the
+       sign-off's slack and electrical passed (setup +11.0 ps, hold +2.4 ps)
+     - delay cells of the hold repair on the global routes on the worst setup path
+   * - trial top N
+     - as M, without the hold repair on the global routes (10 threads)
+     - 17 and 18
+     - setup +8.2 ps, hold +2.1 ps at FF, hold buffers 2.28%
+     - the setup repair pads hold itself
+   * - trial top O
+     - as M, with setup and hold left to the ECO (5 threads)
+     - 17 and 12
+     - setup +39.5 ps, hold +11.8 ps at SS and +1.0 ps at FF, hold buffers 1.52%, 0 router markers
+     - taken: route-top-5
+
+route-top-5 (runs/route-top-5.rst) is trial O's flow at 10 threads. The repairs on the global routes are on
+for slew, capacitance and fanout (``global_route_repairs limits``), with the router's cures of nets into and
+over the partitions left out, and setup and hold are repaired by the ECO stage on the sign-off's extraction
+(``global_route_timing_repair 0``).
+
+Not done: the global route still ends with one-track overflows into the reserve (see route-top-5), so the
+flow's overflow limit stays at 24, not 0; the router-marker limit is 0, and detailed routing clears them with
+no marker. Three changes aimed at the overflow itself (trials J, K and L) did not remove it: it sits wherever
+the corridor's buses cross a strap column, and the band by the notch corner is full to the reserve. What would
+remove it is fewer nets across the corridor or a taller corridor; the outline is a limit and the buses' widths
+come from the frozen RTL, so neither is done.

@@ -147,3 +147,21 @@ Two changes:
    repair leaves, until the end has 5 ps in hand (flow/eco.tcl, commit feefc37). In a trial session on
    route-top-3's routed database and sign-off's extraction this took the INVx2 to INVx6 and the end from
    -3.9 ps to +32.7 ps. route-top-4 left it no end to work on.
+
+Hold margin at the top's ECO (route-top-6)
+------------------------------------------
+
+route-top-5 left setup and hold to the ECO stage (runs/closure-routing.rst), whose hold repair at the top aimed
+at 2 ps and left alone the ends that met it. It ended at +1.0 ps hold at FF, and the timer reading the top
+with the partition's hand-off views and the hand-off SPEF found two ingress registers 0.7 ps short:
+
+.. code-block:: text
+
+   readback timing hj_engine func FF: pass, read without error, setup 236.2 ps, hold -0.7 ps, ...
+   u_ingress.row_data[221]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  274.37  273.70   -0.67 (VIOLATED)
+
+The ECO reads the partition through the flow's views and the top through its own extraction; the hand-off
+read-back takes the views written from the final partition and the top's SPEF as handed off, and the two
+readings of those ports differ by about 2 ps. The top's ECO now keeps 5 ps of hold in hand (flow/eco.tcl).
+On route-top-5's routed database that took hold at FF to +3.3 ps, left setup at +39.5 ps and raised the hold
+buffers from 1.52% to 1.82% of cell area (route-top-6).

@@ -15,6 +15,7 @@ CUTS = [
     ("channel u_part1/u_part2", "horizontal", 75.0, (136.08, 147.96)),
     ("channel u_part2/u_part3", "horizontal", 75.0, (281.88, 293.78)),
     ("corridor at the notch corner", "vertical", 214.6, (149.04, 177.12)),
+    ("corridor, first M5 strap column east of the notch", "vertical", 215.8, (149.04, 177.12)),
     ("junction into the hub column", "horizontal", 177.2, (136.08, 214.7)),
     ("strip above u_part0, east end", "vertical", 136.0, (307.8, 354.24)),
 ]
@@ -28,6 +29,13 @@ FREE = {"M2": 0.75, "M3": 0.75, "M4": 0.90, "M5": 0.90 * (1 - 2 * (0.12 + 0.048)
         "M6": 0.90 * (1 - 2 * (0.288 + 0.064) / 4.32), "M7": 0.90 * (1 - 2 * (0.544 + 0.064) / 5.4)}
 # Over a partition only M7 is free: the partition routes up to M6.
 BLOCKED_BY_PARTITION = {"over u_part0, mid-height"}
+# In a column of an M5 strap pair each rail (every 0.27 um) has a via stack down to M1, whose landing pads
+# (0.028 um tall on M2, 0.046 um on M4) take about one track of M2 and one of M4 at each rail. This is an
+# estimate from the pads' size; the global router counts its own capacities.
+STRAP_COLUMNS = {"corridor, first M5 strap column east of the notch"}
+RAIL_PITCH = 0.27
+STRAP_COLUMN_FREE = {layer: FREE[layer] * (1 - PITCH[layer] / RAIL_PITCH) if layer in ("M2", "M4")
+                     else FREE[layer] for layer in FREE}
 
 crossings = {cut[0]: collections.defaultdict(set) for cut in CUTS}
 net = None
@@ -63,7 +71,8 @@ for name, orientation, position, (low, high) in CUTS:
     layers = HORIZONTAL if orientation == "vertical" else VERTICAL
     if name in BLOCKED_BY_PARTITION:
         layers = ("M7",)
-    tracks = {layer: int((high - low) / PITCH[layer] * FREE[layer]) for layer in layers}
+    free = STRAP_COLUMN_FREE if name in STRAP_COLUMNS else FREE
+    tracks = {layer: int((high - low) / PITCH[layer] * free[layer]) for layer in layers}
     nets = set()
     for layer in layers:
         nets |= crossings[name][layer]
