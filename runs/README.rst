@@ -136,5 +136,25 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 7
      - 0
      - 4,578
+   * - route-top-5
+     - d6bfd08
+     - hj_engine
+     - ECO and GDS, own checks and hand-off read-back; its whole sign-off stopped for route-top-6
+     - +39.5 (ECO, sign-off's extraction)
+     - 0
+     - +1.0 (FF); -0.7 through the hand-off views
+     - 12
+     - 0
+     - 4,574
+   * - route-top-6 (signoff-top-5)
+     - 8360118
+     - hj_engine
+     - ECO and GDS, whole sign-off with --record, SIGNOFF PASS
+     - +39.7 (sign-off)
+     - 0
+     - +4.9 (FF)
+     - 12
+     - 0
+     - 4,588
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst and release-1.0.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst, release-1.0.rst, route-top-5.rst, route-top-6.rst and signoff-top-5.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.
