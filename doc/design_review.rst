@@ -56,7 +56,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - ``u_part1``'s 463 nets crossing the 12 um channel sideways would use about 80% of its tracks.
      - Part of ``u_part1``'s buses come down over ``u_part0`` on M7.
-     - route-top-2, route-top-4 and runs/closure-routing.rst: ``u_part1``'s request stage stands in a region above ``u_part0`` with its chains' buffers beside ``u_part1``'s pins, so that 213 nets cross ``u_part0`` on M7 and the channel keeps 254 nets on 608 tracks in route-top-4 (the track budget in the specification, Routing budget); the top's global route ends with 7 one-track overflows in route-top-4 (12 in route-top-2), not the 0 that closure asks, and the detailed route with no marker; signoff-top-4 passes routing, LVS and DRC. Starting the response registers above ``u_part0`` alone, without a region, had not moved their nets (route-top-1)
+     - route-top-2, route-top-5 and runs/closure-routing.rst: ``u_part1``'s request stage stands in a region above ``u_part0`` with its chains' buffers beside ``u_part1``'s pins, so that 213 nets cross ``u_part0`` on M7 and the channel keeps 254 nets on 608 tracks in route-top-5 (the track budget in the specification, Routing budget); the top's global route ends with 12 one-track overflows into the router's reserve in route-top-5 (7 in route-top-4 with the repairs on the global routes off), not the 0 that closure asks, all on the M5 straps' columns where the corridor by the notch corner and the strip above ``u_part0`` are fullest, and the detailed route with no marker; signoff-top-5 (route-top-6, the same route) passes routing, LVS and DRC. Starting the response registers above ``u_part0`` alone, without a region, had not moved their nets (route-top-1)
    * - C1
      - serious
      - The consumer fills the 64-entry result queue. Rows owed are zero, so a probe is accepted, matches four slots and its rows have no room. The return buffer condition also left out the probe being accepted.

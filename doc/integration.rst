@@ -3,7 +3,7 @@ Bourree-HJ integration notes
 
 Bourree-HJ reaches the chip as one hard block, ``hj_engine``, with the four copies of ``hj_partition`` already placed inside it. Its outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Every signal pin sits on the west, south or north edge of the L, the supply comes from bumps straight above it on M9, and the chip sees three clocks, four resets and the test ports. These notes give what the chip team needs to place, power, clock and time the engine, and how its views are built and checked.
 
-Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-5 and signoff-top-4 judged (runs/), from which the hand-off views below were built.
+Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-5 and signoff-top-5 judged (runs/), from which the hand-off views below were built.
 
 Outline
 -------
@@ -288,15 +288,15 @@ Clocks and resets
      - domain
    * - ``clk``
      - 1.0 ns, 10 ns in scan shift
-     - 397 to 534 ps at SS, 223 to 312 ps at FF (route-top-4)
+     - 401 to 533 ps at SS, 223 to 312 ps at FF (route-top-6)
      - datapath, partitions, registers, BIST engines and failure record
    * - ``pclk``
      - 10 ns, driven in phase with ``clk`` in scan shift
-     - 433 to 505 ps at SS, 219 to 254 ps at FF (route-top-4)
+     - 431 to 503 ps at SS, 218 to 253 ps at FF (route-top-6)
      - APB side of the bridge
    * - ``tck``
      - 20 ns (50 MHz at most)
-     - 158 to 185 ps at SS, 85 to 99 ps at FF (route-top-4)
+     - 158 to 185 ps at SS, 85 to 99 ps at FF (route-top-6)
      - TAP controller and its registers
 
 The insertion delays are the timer's clock latency report (rising edge, network latency, no derate) on both levels' hand-off netlists and the slow and fast SPEF, in the functional mode, flat; the clk range takes in the partitions' registers and the macros.
@@ -464,7 +464,7 @@ Each view is read back by what takes it in, and each reading session leaves one 
 - KLayout reads the GDS and fails unless its one top cell has the LEF's size, and unless the top holds the partition's layout.
 - scripts/compare_port_arcs.tcl compares the top's port slacks through its own Liberty view with flat timing of both levels' netlists and SPEFs at SS (scripts/port_timing.tcl, with zero budgets at every port). It fails where a port group differs by more than 10 ps, or where a port is timed on one side only.
 
-The hand-off views were built by ``make handoff`` on 2026-12-21 in the clean clone of runs/release-1.0.rst from the final databases of both levels (route-top-4 and the partition of signoff-partition-4) and read back:
+The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's build folder from the final databases of both levels (route-top-6 and the partition of signoff-partition-5) and read back:
 
 .. list-table::
    :header-rows: 1
@@ -477,22 +477,22 @@ The hand-off views were built by ``make handoff`` on 2026-12-21 in the clean clo
      - pass
    * - timer: func at SS, setup / hold
      - pass, +21.9 / +22.3 ps
-     - pass, +35.1 / +10.8 ps
+     - pass, +39.7 / +14.3 ps
    * - timer: func at TT
      - pass, +124.4 / +14.7 ps
-     - pass, +180.0 / +7.5 ps
+     - pass, +171.7 / +13.9 ps
    * - timer: func at FF
      - pass, +177.2 / +9.4 ps
-     - pass, +229.6 / +2.1 ps
+     - pass, +217.0 / +4.9 ps
    * - timer: shift at SS
      - pass, +784.3 / +25.2 ps
-     - pass, +477.1 / +21.0 ps
+     - pass, +467.8 / +20.0 ps
    * - timer: capture at SS
      - pass, +21.9 / +22.3 ps
-     - pass, +35.1 / +10.8 ps
+     - pass, +39.7 / +14.3 ps
    * - timer: bist at SS
      - pass, +21.9 / +22.3 ps
-     - pass, +35.1 / +10.8 ps
+     - pass, +39.7 / +14.3 ps
    * - KLayout: GDS
      - pass, 133.92 x 146.88 um
      - pass, 429.84 x 354.24 um, the partition placed four times
@@ -513,39 +513,39 @@ A read-back passes when each view is read without error and every driver with a 
    * - ingress
      - 259
      - 259
-     - -0.98 (``s_axis_tready``)
-     - -0.43
+     - -0.82 (``s_axis_tready``)
+     - -0.47
    * - result
      - 259
      - 247
-     - -2.84 (``m_axis_tready``)
-     - -1.12
+     - -2.57 (``m_axis_tready``)
+     - -1.25
    * - APB
      - 81
      - 60
-     - -0.78
-     - -1.81 (``pslverr``)
+     - -0.77
+     - -1.85 (``pslverr``)
    * - TAP
      - 3
      - 3
      - -0.38
-     - -6.47 (``tms``)
+     - -6.46 (``tms``)
    * - scan
      - 82
      - 82
-     - -4.75 (``scan_out[39]``)
-     - +3.16
+     - -4.94 (``scan_out[39]``)
+     - +3.29
    * - resets
      - 4
      - 4
-     - +0.18
+     - +0.08
      - not timed
 
 Open items
 ----------
 
-Both levels pass the sign-off whole (signoff-partition-5 and signoff-top-4), and signoff/pending is empty. What stays open and touches the integration:
+Both levels pass the sign-off whole (signoff-partition-5 and signoff-top-5), and signoff/pending is empty. What stays open and touches the integration:
 
-- The top's global route ends with 7 gcells one track over at the notch corner and at the east edge of the region above ``u_part0`` (route-top-4), which detailed routing clears with no marker. A change of the top's floorplan near the notch should keep those tracks free.
+- The top's global route ends with 12 gcell edges one track into the router's reserve, on the M5 straps' columns by the notch corner and at the east end of the region above ``u_part0`` (route-top-6), which detailed routing clears with no marker. The corridor by the notch corner is the top's fullest place (specification, Routing budget): a change of the top's floorplan or of the partitions' pins there should add no net across it.
 - The design point leaves 0.1% of the top's drop share at the hub's north-east corner (2.40% against 2.5% on VDD): the chip's bumps there should not stand further from the hub than the array of this note gives.
 - The sign-off's DRC deck runs on a sample of windows (42 of 210 in the partition, 310 of 1,548 in the top); a DRC run of the whole die at the chip level is still needed.

@@ -131,7 +131,7 @@ Valid bits are 256 x 4 flops in each partition, so a clear takes one cycle.
 Slots per bucket
 ~~~~~~~~~~~~~~~~
 
-``SLOTS`` sits in ``hj_pkg`` and may be 2 to 4. The first synthesis at SS with ``SLOTS`` = 4 gave 11,040 cells for a partition, its 8 macros included, and 19,857 cells for the top with the partitions as black boxes (20,082 with the partition's timing view). The targets are 22,000 placed instances a partition and 16,000 at the top with its 40 macros. Fewer slots only move the partition further below its target, so ``SLOTS`` stays at 4, which also gives the planned 40 macros and 4,096 rows. The top is 25% over its target, mostly the 16-record return buffer (3,703 cells behind its clock gates) and the crossbar (2,245 cells), which the function needs. After placement, with taps and repair buffers, a partition has 14,485 instances and the top 31,487, or about 89,400 for the whole engine (run ``place-1`` in runs/). In the signed-off layouts (signoff-partition-5 and signoff-top-4), counted in the final DEFs without filler and decap cells, a partition has 14,891 placed instances (12,225 standard cells, 2,658 taps and its 8 macros) and the top 34,623 (27,474 cells, 7,141 taps and 8 macros), or 94,187 for the whole engine with its 40 macros, against the planned 22,000, 16,000 and about 104,000. The partition stays under its plan because ``SLOTS`` is at its maximum and the function needs no more; the top is over its plan already after synthesis (the return buffer and the crossbar), and the layout adds its 7,141 taps and the buffers of its clock tree and repairs; the engine as a whole is under its plan by the partitions' margin. Nothing was added or removed to meet the planned figures.
+``SLOTS`` sits in ``hj_pkg`` and may be 2 to 4. The first synthesis at SS with ``SLOTS`` = 4 gave 11,040 cells for a partition, its 8 macros included, and 19,857 cells for the top with the partitions as black boxes (20,082 with the partition's timing view). The targets are 22,000 placed instances a partition and 16,000 at the top with its 40 macros. Fewer slots only move the partition further below its target, so ``SLOTS`` stays at 4, which also gives the planned 40 macros and 4,096 rows. The top is 25% over its target, mostly the 16-record return buffer (3,703 cells behind its clock gates) and the crossbar (2,245 cells), which the function needs. After placement, with taps and repair buffers, a partition has 14,485 instances and the top 31,487, or about 89,400 for the whole engine (run ``place-1`` in runs/). In the signed-off layouts (signoff-partition-5 and signoff-top-5), counted in the final DEFs without filler and decap cells, a partition has 14,891 placed instances (12,225 standard cells, 2,658 taps and its 8 macros) and the top 34,780 (27,631 cells, 7,141 taps and 8 macros), or 94,344 for the whole engine with its 40 macros, against the planned 22,000, 16,000 and about 104,000. The partition stays under its plan because ``SLOTS`` is at its maximum and the function needs no more; the top is over its plan already after synthesis (the return buffer and the crossbar), and the layout adds its 7,141 taps and the buffers of its clock tree and repairs; the engine as a whole is under its plan by the partitions' margin. Nothing was added or removed to meet the planned figures.
 
 Clocks, resets and modes
 ------------------------
@@ -235,8 +235,9 @@ Every place where the top's buses meet has a track budget: the nets that cross i
 after the supply straps and the global router's reserve. Channels and the corridor run sideways on M2, M4 and
 M6, the hub column and the partitions' channels upward on M3, M5 and M7, and over a partition only M7 is
 free. A place should stay under 80% of its tracks and each layer under 90%, so that pins and turns have room.
-The table below is written by scripts/track_budget.py from the global route of the top that route-top-4
-records.
+The table below is written by scripts/track_budget.py from the global route of the top that route-top-5
+records. Its second corridor row counts the same corridor across the first M5 strap pair east of the notch
+corner, where the via stacks from the straps to the rails also take M2 and M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ records.
      - 254
      - 608
      - 42%
-     - M2, 46%
+     - M4, 46%
    * - over u_part0, mid-height
      - 133.92
      - M7
@@ -268,7 +269,7 @@ records.
      - 50
      - 564
      - 9%
-     - M7, 13%
+     - M7, 16%
    * - channel u_part2/u_part3
      - 11.90
      - M3, M5, M7
@@ -279,27 +280,36 @@ records.
    * - corridor at the notch corner
      - 28.08
      - M2, M4, M6
-     - 975
+     - 976
      - 1441
      - 68%
-     - M6, 85%
+     - M6, 83%
+   * - corridor, first M5 strap column east of the notch
+     - 28.08
+     - M2, M4, M6
+     - 948
+     - 1269
+     - 75%
+     - M4, 92%
    * - junction into the hub column
      - 78.62
      - M3, M5, M7
      - 2127
      - 3737
      - 57%
-     - M3, 78%
+     - M3, 79%
    * - strip above u_part0, east end
      - 46.44
      - M2, M4, M6
      - 870
      - 2383
      - 37%
-     - M6, 44%
+     - M6, 45%
 
-The corridor's M6 (85%) and the junction's M3 (78%) are the fullest layers. Both were routed without a
-marker in route-top-2, route-top-3 and route-top-4.
+The corridor's M6 (83%), its M4 across the first strap column east of the notch corner (92%) and the
+junction's M3 (79%) are the fullest layers; the strap column is over the 90% that a layer should keep to, and
+the global route leaves its last one-track overflows on it (runs/closure-routing.rst). All were routed without
+a marker in route-top-2 to route-top-5.
 
 Outline
 ~~~~~~~

@@ -6,7 +6,7 @@ Bourree-HJ is a multi-column hash-join engine for a database accelerator, implem
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-5 and the top's from signoff-top-4 (both on commit b1fb972, runs/release-1.0.rst) unless the row names another run.
+Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-5 (commit b1fb972, runs/release-1.0.rst) and the top's from signoff-top-5 (route-top-6, built by the committed flow at 8360118) unless the row names another run.
 
 | target | limit | hj_partition | hj_engine | run |
 |---|---|---|---|---|
@@ -14,25 +14,25 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | probe rate, at most one match a probe | 1000 per mille | | 1000 | signoff bench |
 | probe latency | 18 cycles at most | | 17 | signoff bench |
 | BIST run | 20,000 cycles at most | | 2,599 | signoff bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-5, signoff-top-4 |
-| coverage | 90% of lines and branches | 100% and 100% | 99.0% and 94.8% | signoff-partition-5, signoff-top-4 |
-| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +35.1 ps in func, capture and bist | signoff-partition-5, signoff-top-4 |
-| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +2.1 ps | signoff-partition-5, signoff-top-4 |
-| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 71.4 ps at SS and 54.9 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-4 |
-| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +35.1 ps, hold +2.1 ps at worst) | make flat-timing, route-top-4 |
-| size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 34,623: 27,474 cells, 7,141 taps, 8 macros (20,226 after synthesis); the whole engine 94,187 with its 40 macros | final DEFs of signoff-partition-5 and signoff-top-4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-5, signoff-top-5 |
+| coverage | 90% of lines and branches | 100% and 100% | 99.0% and 94.8% | signoff-partition-5, signoff-top-5 |
+| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +39.7 ps in func, capture and bist | signoff-partition-5, signoff-top-5 |
+| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +4.9 ps | signoff-partition-5, signoff-top-5 |
+| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 65.9 ps at SS and 54.5 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-6 |
+| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +39.7 ps, hold +4.9 ps at worst) | make flat-timing, route-top-6 |
+| size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 34,780: 27,631 cells, 7,141 taps, 8 macros (20,226 after synthesis); the whole engine 94,344 with its 40 macros | final DEFs of signoff-partition-5 and signoff-top-5 |
 | partition utilization | 53% | 53.6% placed, 53.7% routed | | signoff-partition-4 |
-| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-4 |
+| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-6 |
 | outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | signoff goals |
-| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-4 |
-| hold-buffer area | under 10% of cell area | 1.55% routed | 1.63% routed | signoff-partition-4, route-top-4 |
+| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-6 |
+| hold-buffer area | under 10% of cell area | 1.55% routed | 1.82% routed | signoff-partition-4, route-top-6 |
 | scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, one lockup latch, longest hop 33.6 um | make LEVEL-floorplan-check |
-| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-4 |
-| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-5, signoff-top-4 |
-| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.40% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-4 |
-| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-5, signoff-top-4 |
-| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-5, signoff-top-4 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | signoff-partition-5, signoff-top-4 |
+| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-6 |
+| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-5, signoff-top-5 |
+| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.40% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-6 |
+| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-5, signoff-top-5 |
+| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-5, signoff-top-5 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-partition-5, signoff-top-5 |
 
 ![routed top](runs/hj_engine_routed.png)
 
@@ -40,7 +40,7 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 
 The RTL is frozen at commit f00ff41, the last change to rtl/: from then on an RTL change needs a reason from a report, a review or a failing test (doc/specification.rst, RTL freeze).
 
-Both levels are signed off. A clean clone at commit b1fb972 with an empty build folder built both levels from the RTL to GDS and ran the sign-off command whole on each with `--record`: signoff-partition-5 and signoff-top-4 give SIGNOFF PASS, and their figures are in runs/signoff.csv. The project's own checks that `make signoff` runs next (flat timing of both levels in every mode at SS and FF, the drop at the design point, the scan shift through all 40 chains, the reset check, the target and floorplan checks, and the flow's correlation with the sign-off) all pass on the same databases. signoff/pending is empty. Release 1.0 is the design and flow of that commit: runs of the sign-off command under the release bars (`--release`, against the record) pass on both levels (runs/release-1.0.rst), and the tag `v1.0` marks the commit that records them.
+Both levels are signed off. The partition's sign-off is signoff-partition-5: a clean clone at commit b1fb972 with an empty build folder built both levels from the RTL to GDS and ran the sign-off command whole on each with `--record`. Since then the top's global-route repairs are back on for slew, capacitance and fanout, and its ECO keeps 5 ps of hold in hand (runs/closure-routing.rst, runs/closure-timing.rst): the committed flow at 8360118 built both levels again in the project's build folder, the partition byte-identical to signoff-partition-5, and the top as route-top-6, whose whole sign-off run with `--record`, signoff-top-5, gives SIGNOFF PASS (runs/signoff-top-5.rst). The figures of both levels are in runs/signoff.csv. The project's own checks that `make signoff` runs next (flat timing of both levels in every mode at SS and FF, the drop at the design point, the scan shift through all 40 chains, the reset check, the target and floorplan checks, and the flow's correlation with the sign-off) all pass on the same databases. signoff/pending is empty. Release 1.0 is the design and flow of commit b1fb972 with route-top-4: runs of the sign-off command under the release bars (`--release`, against the record) passed on both levels there (runs/release-1.0.rst), and the tag `v1.0` marks the commit that records them. The layout on main has changed since (route-top-6) and has not been run under the release bars.
 
 The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um notch (doc/specification.rst, Outline), within the specification's 152,300 um2 for the bounding rectangle.
 
@@ -48,14 +48,14 @@ The closure of the routed top's misses is recorded class by class in runs/: rout
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
-  - The top's global route ends with a few gcells one track over (17 after the first route and 7 at the end in route-top-4), at the notch corner and at the east edge of the region above `u_part0`, which detailed routing clears; the flow's overflow limit is 24, not 0, and the repairs on the global routes stay off (a trial with them on overflowed 527 gcells).
-  - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.40% against 2.5% on VDD in route-top-4), whose nearest VDD bumps stand 59 um away.
+  - The top's global route ends with a dozen gcell edges one track into the router's reserve (17 after the first route and 12 at the end in route-top-5 and route-top-6), on the M5 straps' columns where the corridor's buses pass the notch corner and at the east end of the region above `u_part0`; detailed routing clears them with no marker, but the flow's overflow limit is 24, not the 0 that closure asks. Three layout changes aimed at it did not remove it (runs/closure-routing.rst): the corridor by the notch corner is full to the reserve, and its first strap column carries M4 at 92% of its tracks, over the 90% that the routing budget asks of a layer (doc/specification.rst, Routing budget). The repairs on the global routes are on for slew, capacitance and fanout only; setup and hold are repaired by the ECO on the sign-off's extraction.
+  - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.40% against 2.5% on VDD in route-top-4 and route-top-6), whose nearest VDD bumps stand 59 um away.
   - Two builds from the same commit give byte-identical databases and DEF, but not the same GDS bytes: the stream writer puts the date in the GDS header.
   - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4); `signoff lock` in the project's checkout passes.
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
   - The top has about 20,200 cells after synthesis, 26% over its planned 16,000.
   - The bench's March model assumes that failures from engines of different depths never fall in one cycle, so the record's order between the partitions' and the top's engines within one cycle is not tested.
-  - The sign-off's RTL-to-netlist check of the top settles 26 of its 24,718 compare points, the CRC-32C hash outputs (`u_hash.out_hash`), on 20,000 random cycles, not by proof (signoff-top-2 to signoff-top-4); the project's own equivalence check covers the partition only, so nothing of the project's proves those points either.
+  - The sign-off's RTL-to-netlist check of the top settles 26 of its 24,718 compare points, the CRC-32C hash outputs (`u_hash.out_hash`), on 20,000 random cycles, not by proof (signoff-top-2 to signoff-top-5); the project's own equivalence check covers the partition only, so nothing of the project's proves those points either.
   - The sign-off DRC deck runs on a sample of windows: 42 of 210 in the partition and 310 of 1,548 in the top.
   - The partition's `rsp_seq` output is left open at the top, so the one partition mutant that only it shows survives.
   - The flow's worst shift setup path is a `scan_out` port while the sign-off's is an internal one, so their shift setup figures differ by up to 52 ps (both above +400 ps).
