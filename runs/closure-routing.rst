@@ -101,13 +101,11 @@ last (after the port buffers) on 7, with the repairs off and the flow's overflow
 
 .. code-block:: text
 
-   route-top-4, 8_route_global.rpt and its log:
-     17 gcell edges exceed the adjusted capacity by 17 tracks; all have free tracks.
+   route-top-4, 8_route_global.rpt:
+     Global route overflow: 17       (the first route, every edge one track into the reserve)
      Global route overflow: 7        (the route after the port buffers, repairs off)
-   trial top I, the same tree with the repairs on:
-     Found 5367 net(s) into or over blocks that need sharper edges.
-     Inserted 6705 buffers in 6562 nets.
-     Global route overflow: 1728
+   trial top I, the same tree with the repairs on, 8_route_global.rpt:
+     Global route overflow: 1728     (after the repair had buffered 6,562 nets)
 
 Cause
 ~~~~~
