@@ -50,7 +50,7 @@ The closure of the routed top's misses is recorded class by class in runs/: rout
 - Known weaknesses:
   - The top's global route ends with a dozen gcell edges one track into the router's reserve (17 after the first route and 12 at the end in route-top-5 and route-top-6), on the M5 straps' columns where the corridor's buses pass the notch corner and at the east end of the region above `u_part0`; detailed routing clears them with no marker, but the flow's overflow limit is 24, not the 0 that closure asks. Three layout changes aimed at it did not remove it (runs/closure-routing.rst): the corridor by the notch corner is full to the reserve, and its first strap column carries M4 at 92% of its tracks, over the 90% that the routing budget asks of a layer (doc/specification.rst, Routing budget). The repairs on the global routes are on for slew, capacitance and fanout only; setup and hold are repaired by the ECO on the sign-off's extraction.
   - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.40% against 2.5% on VDD in route-top-4 and route-top-6), whose nearest VDD bumps stand 59 um away.
-  - Two builds from the same commit give byte-identical databases and DEF, but not the same GDS bytes: the stream writer puts the date in the GDS header.
+  - Two builds from the same commit give byte-identical databases and DEF, but not the same GDS bytes: the stream writer puts the date in the GDS header. A partition GDS written again from the same layout therefore no longer matches the GDS that the partition's sign-off judged, and the top's levels check fails on it until the partition is signed off again (the first whole run on route-top-6 did; the judged GDS was put back for signoff-top-5, runs/signoff-top-5.rst). `make signoff` signs the partition off before the top, so it is not caught there.
   - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4); `signoff lock` in the project's checkout passes.
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
   - The top has about 20,200 cells after synthesis, 26% over its planned 16,000.
