@@ -50,6 +50,9 @@ if unexpected:
 # The design's cell and what it places, nothing else of the cell libraries
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+
+# No dates in the header, so that one layout always streams to the same bytes
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(settings["out"], save)
 print(f"gds: wrote {settings['out']}: {len(list(top.each_child_cell()))} cell kinds, "
