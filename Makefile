@@ -201,7 +201,7 @@ liberty_ss = $(sort $(wildcard $(realpath $(LIB_DIR))/asap7sc7p5t_*_LVT_SS_nldm_
   $(addprefix $(realpath $(PLATFORM_DIR))/lib/NLDM/,$(addsuffix .lib,fakeram_256x128 fakeram_256x64 \
   fakeregfile_128x64 fakeregfile_64x64))
 
-.PHONY: hj_partition-equivalence hj_partition-equivalence-placed
+.PHONY: hj_partition-equivalence hj_partition-equivalence-placed hj_engine-equivalence
 hj_partition-equivalence: build/hj_partition/synth.v
 	$(call equivalence,hj_partition,$<,$(call rtl_files,hj_partition),$(liberty_ss),$(realpath build)/hj_partition/equivalence,build/hj_partition/synth_stages)
 
@@ -210,7 +210,16 @@ build/%/4_place_global.v: build/%/4_place_global.odb
 
 hj_partition-equivalence-placed: build/hj_partition/4_place_global.v
 	$(call equivalence,hj_partition,$<,$(call rtl_files,hj_partition),$(liberty_ss),$(realpath build)/hj_partition/equivalence_placed,build/hj_partition/synth_stages)
-equivalence: hj_partition-equivalence
+
+# The top reads the partition as synthesis did: from its slow view where there is one, else as a black box.
+# Either way the four partitions are compared at their pins.
+engine_view = $(call block_slow_view,hj_engine)
+engine_sources = $(if $(engine_view),$(filter-out rtl/hj_partition.sv,$(call rtl_files,hj_engine)),$(call rtl_files,hj_engine))
+
+hj_engine-equivalence: build/hj_engine/synth.v
+	$(call equivalence,hj_engine,$<,$(engine_sources),$(liberty_ss) $(realpath $(engine_view)),$(realpath build)/hj_engine/equivalence,build/hj_engine/synth_stages,$(if $(engine_view),,hj_partition))
+
+equivalence: hj_partition-equivalence hj_engine-equivalence
 
 # Constraints and taps before routing: the partition placed and stitched, so that the exceptions on its scan
 # outputs have paths to match, and the synthesized top
@@ -297,7 +306,7 @@ test-doc:
 	python3 scripts/bist_steps.py --check doc/test.rst
 
 CI_CHECKS += lint test-doc check-sdc function hj_partition-equivalence hj_partition-place_global \
-  hj_partition-equivalence-placed early hj_partition-floorplan-check hj_partition-targets reset-x
+  hj_partition-equivalence-placed early hj_engine-equivalence hj_partition-floorplan-check hj_partition-targets reset-x
 ci test:
 	scripts/run_checks.sh $(CI_CHECKS)
 
