@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - Macros 8 and 12 fail at address 17 in one cycle, and only one failing read is counted.
      - Each engine reports a per-cycle count of failing reads, and the record adds all five counts with saturation.
-     - bench ``bist_fault``
+     - bench ``bist_fault``, and ``bist_saturate`` (seed 11), where macros of all four partitions, the staging buffer and the result queue fail in the same first cycle and the count saturates in a cycle with 16 failing reads
    * - R8
      - minor
      - Two extra stages would give a latency of 19 against 18.

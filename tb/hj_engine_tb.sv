@@ -2033,6 +2033,46 @@ module hj_engine_tb;
     end_group();
   endtask
 
+  // The first failing cycle must hold a partition macro and a staging or queue macro (with_top), or a higher
+  // partition's macro, failing in a lower bit so that a wrong pick also shows in the bit field.
+  // Engines of equal depth read the same address in the same cycle, so two partitions can only tie at one address.
+  function automatic void check_first_tie(bit with_top);
+    hj_march_model::read_t reads [$];
+    string listing;
+    bit rival;
+
+    begin_group(with_top ? "stuck bits: partition and top macros in one cycle" : "stuck bits: two partitions in one cycle");
+    march.reads_in_cycle(march.first_time, reads);
+    listing = "";
+    rival = 1'b0;
+    foreach (reads[r]) begin
+      listing = {listing, r == 0 ? " " : ", ", $sformatf("macro %0d address %0d bit %0d", reads[r].macro, reads[r].address, reads[r].bit_index)};
+      if ((with_top ? reads[r].macro >= 32 : reads[r].macro < 32 && reads[r].macro / 8 > march.first_macro / 8)
+          && reads[r].bit_index < march.first_bit) begin
+        rival = 1'b1;
+      end
+    end
+    $display("first failing cycle %0d of the run:%s", march.first_time, listing);
+    check(march.fail && march.first_macro < 32 && rival,
+          $sformatf("bench: the first failing cycle holds no %s macro failing in a bit below the partition macro's", with_top ? "staging or queue" : "higher partition's"));
+    end_group();
+  endfunction
+
+  // The saturating add must take more than one failing read in the cycle that reaches 255, and go past it.
+  function automatic void check_saturation_cycle();
+    int count_before;
+    int reads;
+    int crossing;
+
+    begin_group("stuck bits: several failing reads at saturation");
+    crossing = march.saturation_cycle(count_before, reads);
+    $display("count reaches 255 in cycle %0d of the run: %0d before it, %0d failing reads in it", crossing, count_before, reads);
+    check(crossing >= 0 && reads > 1 && count_before + reads > 255,
+          $sformatf("bench: no cycle takes the count past 255 with more than one failing read (cycle %0d, %0d before, %0d in it)",
+                    crossing, count_before, reads));
+    end_group();
+  endfunction
+
   // a TAP reset after one BIST command starts nothing, and one during a run clears the record
   task automatic test_tap_toggle();
     logic [63:0] data;
@@ -2134,7 +2174,13 @@ module hj_engine_tb;
       "resets": test_resets();
       "bist": test_bist();
       "bist_fault": test_bist_fault(1'b0);
-      "bist_saturate": test_bist_fault(1'b1);
+      // A staging lane failing everywhere would fail at cycle 128, ahead of the tie at 256.
+      "bist_saturate": begin
+        if ($test$plusargs("tie_top")) check_first_tie(1'b1);
+        if ($test$plusargs("tie_partitions")) check_first_tie(1'b0);
+        if ($test$plusargs("saturation_cycle")) check_saturation_cycle();
+        test_bist_fault(1'b1);
+      end
       "tap_toggle": test_tap_toggle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -379,7 +379,15 @@ package hj_ref_model_pkg;
       bit value;
     } stuck_t;
 
+    typedef struct {
+      int time_index;
+      int macro;
+      int address;
+      int bit_index;
+    } read_t;
+
     stuck_t stuck [$];
+    read_t failing_reads [$];
 
     bit fail;
     bit saturated;
@@ -387,6 +395,7 @@ package hj_ref_model_pkg;
     int first_macro;
     int first_address;
     int first_bit;
+    int first_time;
 
     static function int macro_depth(int macro);
       if (macro < 32) begin
@@ -465,7 +474,7 @@ package hj_ref_model_pkg;
 
     // the record after a run whose record was cleared before cycle from_time of the run
     function void predict_from(int from_time);
-      int first_time;
+      failing_reads.delete();
       fail = 1'b0;
       saturated = 1'b0;
       count = 0;
@@ -488,6 +497,12 @@ package hj_ref_model_pkg;
             time_index = read_time(element, depth, i);
             bit_index = failing_bit(macro, address, background);
             if (bit_index >= 0 && time_index >= from_time) begin
+              read_t failing;
+              failing.time_index = time_index;
+              failing.macro = macro;
+              failing.address = address;
+              failing.bit_index = bit_index;
+              failing_reads.push_back(failing);
               if (count < 255) begin
                 count++;
               end
@@ -503,6 +518,36 @@ package hj_ref_model_pkg;
       end
       fail = first_time >= 0;
       saturated = count == 255;
+    endfunction
+
+    // failing reads of one cycle of the last prediction
+    function void reads_in_cycle(int time_index, output read_t reads [$]);
+      reads.delete();
+      foreach (failing_reads[r]) begin
+        if (failing_reads[r].time_index == time_index) begin
+          reads.push_back(failing_reads[r]);
+        end
+      end
+    endfunction
+
+    // The cycle in which the count reaches 255, with the count before it and the failing reads in it,
+    // or -1 when the count stays below 255.
+    function int saturation_cycle(output int count_before, output int reads);
+      int per_cycle [];
+      per_cycle = new[run_length(0)];
+      foreach (failing_reads[r]) begin
+        per_cycle[failing_reads[r].time_index]++;
+      end
+      count_before = 0;
+      reads = 0;
+      foreach (per_cycle[t]) begin
+        if (count_before + per_cycle[t] >= 255) begin
+          reads = per_cycle[t];
+          return t;
+        end
+        count_before += per_cycle[t];
+      end
+      return -1;
     endfunction
 
     // MBIST_STATUS after a finished run
