@@ -40,6 +40,19 @@ module hj_bist_top (
   logic [5:0] rq_fail_bit;
   logic [2:0] rq_fail_count;
 
+  logic       start_q;
+
+  // Start register
+  // The partitions register the start at their ports, so the top's engines wait one cycle too. Every engine then
+  // reads in the same cycle, and the failure record orders simultaneous reads by macro ID.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
   // The common enable stays open because the two-port wrappers take separate read and write enables.
   hj_march_engine #(
     .ADDR_BITS(7),
@@ -48,7 +61,7 @@ module hj_bist_top (
   ) u_stg_engine (
     .clk(clk),
     .rst_n(rst_n),
-    .start(start),
+    .start(start_q),
     .busy(stg_busy),
     .done(stg_done),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -73,7 +86,7 @@ module hj_bist_top (
   ) u_rq_engine (
     .clk(clk),
     .rst_n(rst_n),
-    .start(start),
+    .start(start_q),
     .busy(rq_busy),
     .done(rq_done),
     /* verilator lint_off PINCONNECTEMPTY */
