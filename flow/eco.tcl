@@ -9,6 +9,10 @@ source [file join $flow_dir timing.tcl]
 # corner, slow then fast, each on parasitics extracted as sign-off extracts them (extract.tcl).
 set eco_script [file normalize [info script]]
 set eco_corners {SS FF}
+# At the top, the fast corner's hold repair reads its new buffers' wires from an estimate. On the build of
+# 4ff3a6e it ended at +5.2 ps, and the extraction of the routed ECO then read one scan input at -3.0 ps. The
+# top therefore repairs hold at FF a second time, on the extraction of the first pass's routes.
+set eco_passes [expr {$design eq "hj_engine" ? {SS FF FF} : $eco_corners}]
 # The partition's worst paths, the fan-out of rst_n and bist_rst_n from its ports, kept only 4 ps at SS
 # (signoff-partition-3). Its repair aims 10 ps higher, so that timing across both levels has room.
 set setup_margin [expr {$design eq "hj_partition" ? 10 : 0}]
@@ -80,6 +84,46 @@ proc size_up_failing_ends {target} {
     puts "resized $line"
   }
   return [llength $resized]
+}
+
+# Cells on late paths at SS
+# The fast corner's hold repair times no slow-corner setup. On the build of 4ff3a6e it turned a BUFx12f behind
+# m_axis_tready into an HB1xp67 for three result queue lanes' hold at FF, and the 726 output word registers behind
+# that buffer then missed setup at SS by up to 26.8 ps. The slow session therefore lists every cell on the worst
+# path to each end within late_path_guard of failing setup, and the fast session keeps those cells as they are.
+# Hold buffers may still go in front of the ends that miss hold. The partition has no such list.
+set late_path_guard [expr {$design eq "hj_engine" ? 100.0 : 0}]
+set late_cell_file $build_dir/10_eco_late_cells.txt
+
+proc write_late_path_cells {file guard} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $guard -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne ""} {
+        dict set cells [get_full_name $inst] 1
+      }
+    }
+  }
+  set channel [open $file w]
+  puts $channel [join [dict keys $cells] "\n"]
+  close $channel
+  puts "cells on paths within $guard ps of failing setup: [dict size $cells]"
+}
+
+proc read_late_path_cells {file} {
+  set channel [open $file]
+  set names [split [string trim [read $channel]] "\n"]
+  close $channel
+  set cells {}
+  foreach name $names {
+    set inst [get_cells -quiet $name]
+    if {$inst ne "" && ![[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
 }
 
 # Slew on the routes
@@ -203,7 +247,7 @@ set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "mai
 if {$session eq "main"} {
   file delete $report
   set input 9_route
-  foreach corner $eco_corners {
+  foreach corner $eco_passes {
     signoff_parasitics $input
     run_session ECO_SESSION=repair ECO_CORNER=$corner ECO_INPUT=$input
     set input 10_eco_$corner
@@ -282,10 +326,22 @@ if {$session eq "main"} {
   # read its ingress hold at FF 0.7 ps short (u_ingress.row_data), where the ECO read +1.0 ps. A trial at 5 ps
   # ended at +3.3 ps hold at FF with setup unchanged and 0.3% more hold-buffer area.
   set eco_hold_margin [expr {$design eq "hj_engine" ? 5 : $hold_margin}]
+  set late_cells {}
+  if {$late_path_guard > 0 && $corner ne [lindex $eco_corners 0]} {
+    set late_cells [read_late_path_cells $late_cell_file]
+    set_dont_touch $late_cells
+    puts "cells kept for setup at SS: [llength $late_cells]"
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+  if {[llength $late_cells]} {
+    unset_dont_touch $late_cells
+  }
   set_dont_use {HB*}
   # Slew last, with the static controls free, since nothing in this session is timed after it
   if {$corner eq [lindex $eco_corners 0]} {
+    if {$late_path_guard > 0} {
+      write_late_path_cells $late_cell_file $late_path_guard
+    }
     lift_static_controls
     size_up_slow_drivers 280.0
   }
