@@ -30,9 +30,19 @@ proc view_file {view suffix} {
 # Parasitics of the final layout as the sign-off extracts them: OpenRCX on the DEF, with the kit's rules and
 # via resistances (flow/extract.tcl). Like the sign-off's, it extracts a layout with shorts or opens all the
 # same.
+# The writer dates the header, so the date is emptied to give one layout the same bytes in every build.
 proc extract_for_signoff {spef} {
   exec env EXTRACT_DEF=$::build_dir/10_eco.def EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -exit [file join $::repo_dir flow extract.tcl] > [file rootname $spef]_extract.log
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
+    error "no *DATE line in $spef"
+  }
+  set channel [open $spef w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # Rectangles of the outline, {x1 y1 x2 y2} in um, in bands between its corners' y values
