@@ -23,7 +23,7 @@ bench_args_backpressure = +test=backpressure +seed=6
 bench_args_apb = +test=apb +seed=7
 bench_args_resets = +test=resets +seed=8
 bench_args_bist = +test=bist +seed=9
-bench_args_bist_fault = +test=bist_fault +seed=10 +stuck0=u_part1.g_slot[0].u_key_ram,17,5,1 +stuck1=u_part1.g_slot[0].u_payload_ram,17,9,1 +stuck2=u_staging.g_lane[1].u_ram,5,33,0 +stuck3=u_part0.g_slot[3].u_key_ram,2,68,1
+bench_args_bist_fault = +test=bist_fault +seed=10 +stuck0=u_part1.g_slot[0].u_key_ram,17,5,1 +stuck1=u_part1.g_slot[0].u_payload_ram,17,9,1 +stuck2=g_lane[2].u_ram,5,33,0 +stuck3=u_part0.g_slot[3].u_key_ram,2,68,1
 bench_args_bist_saturate = +test=bist_saturate +seed=11 +stuck0=u_key_ram,-1,3,1 +stuck1=u_staging.g_lane[1].u_ram,64,1,1 +stuck2=u_part3.g_slot[0].u_key_ram,0,0,1 +stuck3=u_queue.g_lane[1].u_ram,32,2,0 +tie_top +tie_partitions +saturation_cycle
 bench_args_tap_toggle = +test=tap_toggle +seed=12 +stuck0=u_part0.g_slot[0].u_key_ram,3,40,1 +stuck1=u_part0.g_slot[1].u_payload_ram,150,12,0 +stuck2=u_part0.g_slot[1].u_payload_ram,50,10,1
 
