@@ -671,6 +671,34 @@ foreach first [lrange $cuts 0 end-1] last [lrange $cuts 1 end] count $counts {
   }
 }
 
+# A synchronizer's first stage may feed only flops of its own clock, so no chain leaves one for a lockup latch or
+# a scan output. In the build of ae2525e the pclk stretch of chain 0 ended on u_apb.u_ack_sync.meta, ahead of
+# the lockup latch into clk, and the sign-off's crossing check failed. Such a flop changes places with the one
+# before it.
+proc first_stage {flop} {
+  return [regexp {sync\.meta(\[\d+\])?\$} [string map {\\ ""} [[lindex $flop 0] getName]]]
+}
+set reordered {}
+foreach order $chains {
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set flop [lindex $order $i]
+    if {![first_stage $flop]} {
+      continue
+    }
+    if {$i < [llength $order] - 1 && [lindex $order $i+1 3] eq [lindex $flop 3]} {
+      continue
+    }
+    set before [lindex $order $i-1]
+    if {$i == 0 || [lindex $before 3] ne [lindex $flop 3] || [first_stage $before]} {
+      error "no flop of its clock to change places with [[lindex $flop 0] getName] at a chain's end or clock change"
+    }
+    set order [lreplace $order $i-1 $i $flop $before]
+    puts "scan: [[lindex $flop 0] getName] moved ahead of [[lindex $before 0] getName]"
+  }
+  lappend reordered $order
+}
+set chains $reordered
+
 # A hop over the limit inside one clock domain would need a lockup latch that the rules allow only between
 # clocks, so the order is refused.
 set refused {}
