@@ -359,3 +359,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit f00ff41, the last change to rtl/. Both levels were laid out and signed off from it (runs/signoff-partition-3.rst and runs/signoff-top-1.rst). From here on an RTL change needs a reason from a report, a review or a failing test, and each such change names that reason in its commit.
+
+One change has been made since. The failure record orders reads of one cycle by macro ID, but the top's March engines started a cycle ahead of the partitions', whose start passes a port register, so a staging or queue failure was recorded ahead of a partition failure from the same step of the run. The bench run ``bist_saturate`` (seed 11) failed on it with ``MBIST_STATUS`` ``0x005021FFD`` (macro 33) against the expected ``0x00C000FFD`` (macro 0). Commit 4ff3a6e registers the start in ``hj_bist_top`` as well. The partition's RTL is unchanged, and the top went through the whole flow again (runs/route-top-7.rst and runs/route-top-8.rst).

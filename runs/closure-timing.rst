@@ -165,3 +165,58 @@ read-back takes the views written from the final partition and the top's SPEF as
 readings of those ports differ by about 2 ps. The top's ECO now keeps 5 ps of hold in hand (flow/eco.tcl).
 On route-top-5's routed database that took hold at FF to +3.3 ps, left setup at +39.5 ps and raised the hold
 buffers from 1.52% to 1.82% of cell area (route-top-6).
+
+Fast-corner hold against slow-corner setup at the top's ECO (route-top-7)
+-------------------------------------------------------------------------
+
+The BIST start register (commit 4ff3a6e) gave the top a new placement and clock tree. Its routed database came
+to the ECO with +65.8 ps of setup at SS and 768 ingress registers short of hold at FF, up to -26.7 ps, against
+-9.5 ps on 14 ends in route-top-6. The ECO closed hold, but setup at SS fell to -41.9 ps on 243 ends:
+
+.. code-block:: text
+
+   SS       setup       -41.9      -5744.4      243
+   FF       hold         -2.5         -2.5        1
+
+   m_axis_tready (in)                                   998.4
+   rebuffer427/Y (HB1xp67_ASAP7_75t_R)  118.5  1147.7   (BUFx12f_ASAP7_75t_L in 9_route)
+   u_queue.out_word[0]$_DFFE_PP_/D                     1390.0   slack -26.8
+
+The fast corner's hold repair times setup at FF only. For three result queue lanes behind ``m_axis_tready`` it
+turned a shared BUFx12f into a hold buffer, and the 726 output word registers behind that buffer lost about
+90 ps at SS, which no session of the ECO timed. Two changes in flow/eco.tcl, at the top only:
+
+1. The slow session lists every cell on the worst path to each end that has less than 100 ps of setup at SS
+   (702 cells), and the fast session holds them with set_dont_touch during its hold repair (458 that are not
+   registers). Hold buffers may still go in front of the ends that miss hold.
+2. The fast session's hold repair read its new buffers' wires from an estimate and ended at +5.2 ps, while the
+   extraction of the routed ECO read one scan input (``g_channel[3].u_request.out_valid``, from
+   ``u_test.u_bist_ctrl.busy_in[3]``) at -3.0 ps. The top now repairs hold at FF a second time, on the
+   extraction of the first pass's routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ECO, sign-off's extraction
+     - 4ff3a6e's ECO
+     - guard (1)
+     - guard and second pass (ae2525e)
+   * - setup at SS, func
+     - -41.9 ps, 243 ends
+     - +42.9 ps
+     - +42.9 ps
+   * - hold at FF
+     - -2.5 ps, 1 end
+     - -3.0 ps, 1 end
+     - +5.2 ps
+   * - hold buffers
+     - 4.42%
+     - 4.42%
+     - 4.43%
+   * - router markers
+     - 0
+     - 0
+     - 0
+
+The partition's ECO is unchanged, and its database came out byte-identical. The sign-off's timing, electrical
+and drop checks on this layout (``--only timing,ir``) passed with +42.6 ps setup and +5.2 ps hold.
