@@ -23,9 +23,9 @@ the layout, made in the project's build folder with 10 layout threads, and again
    * - figure
      - route-top-6
      - route-top-7
-   * - cells after synthesis, macros included
+   * - cells after synthesis, the sign-off's count
      - 20,226
-     - 20,092
+     - 20,080
    * - global route overflow, first route and at the end (limit 24)
      - 17 and 12 gcell edges
      - 12 and 18 gcell edges, each one track into the reserve
