@@ -3,7 +3,7 @@ Bourree-HJ integration notes
 
 Bourree-HJ reaches the chip as one hard block, ``hj_engine``, with the four copies of ``hj_partition`` already placed inside it. Its outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Every signal pin sits on the west, south or north edge of the L, the supply comes from bumps straight above it on M9, and the chip sees three clocks, four resets and the test ports. These notes give what the chip team needs to place, power, clock and time the engine, and how its views are built and checked.
 
-Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-5 and signoff-top-5 judged (runs/), from which the hand-off views below were built.
+Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-6 and signoff-top-6 judged for release 1.1 (runs/release-1.1.rst), from which the hand-off views below were built.
 
 Outline
 -------
@@ -288,15 +288,15 @@ Clocks and resets
      - domain
    * - ``clk``
      - 1.0 ns, 10 ns in scan shift
-     - 401 to 533 ps at SS, 223 to 312 ps at FF (route-top-6)
+     - 380 to 521 ps at SS, 224 to 301 ps at FF (route-top-8)
      - datapath, partitions, registers, BIST engines and failure record
    * - ``pclk``
      - 10 ns, driven in phase with ``clk`` in scan shift
-     - 431 to 503 ps at SS, 218 to 253 ps at FF (route-top-6)
+     - 403 to 471 ps at SS, 204 to 238 ps at FF (route-top-8)
      - APB side of the bridge
    * - ``tck``
      - 20 ns (50 MHz at most)
-     - 158 to 185 ps at SS, 85 to 99 ps at FF (route-top-6)
+     - 149 to 172 ps at SS, 79 to 92 ps at FF (route-top-8)
      - TAP controller and its registers
 
 The insertion delays are the timer's clock latency report (rising edge, network latency, no derate) on both levels' hand-off netlists and the slow and fast SPEF, in the functional mode, flat; the clk range takes in the partitions' registers and the macros.
@@ -378,6 +378,8 @@ The engine's constraints give each interface a share of its clock period outside
      - every mode
 
 The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every output drives 4 fF, or 8 fF on the result stream, whose consumer is farther away. A weaker driver or a heavier load than these eats into the budget.
+
+Note that OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which is the case in scan shift. Timed in OpenSTA with ``hj_engine_shift.sdc``, the registers behind the engine's 16 clock gates are therefore untimed in shift (3,424 endpoints in the hand-off read-back at SS). The port budgets refer to the register nearest the mean clock arrival, and where that register sits behind a clock gate, the budgets of its clock read as unconstrained in shift too. This was so in route-top-7, whose ``clk`` reference was ``u_return.g_entry[6].record[36]``. In route-top-8 it is ``g_channel[2].u_response.out_data[21]``, which no gate drives, and ``scan_out`` is timed in shift (+476.4 ps). The sign-off times the gated registers and the ports in every mode, and its checks of constrained paths and slack pass in shift. A chip flow that times shift in OpenSTA needs its own handling of the gated clocks in that mode.
 
 The partition's budgets stay inside the engine. Of each 1,000 ps cycle on its request, response and BIST ports the top takes 600 ps and the partition 400 ps, its own 30 ps of uncertainty included.
 
@@ -464,7 +466,7 @@ Each view is read back by what takes it in, and each reading session leaves one 
 - KLayout reads the GDS and fails unless its one top cell has the LEF's size, and unless the top holds the partition's layout.
 - scripts/compare_port_arcs.tcl compares the top's port slacks through its own Liberty view with flat timing of both levels' netlists and SPEFs at SS (scripts/port_timing.tcl, with zero budgets at every port). It fails where a port group differs by more than 10 ps, or where a port is timed on one side only.
 
-The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's build folder from the final databases of both levels (route-top-6 and the partition of signoff-partition-5) and read back:
+The hand-off views were built by ``make handoff`` on 2026-12-22 in the project's build folder from the final databases of both levels (route-top-8 and its partition, the layouts of release 1.1) and read back:
 
 .. list-table::
    :header-rows: 1
@@ -477,28 +479,28 @@ The hand-off views were built by ``make handoff`` on 2026-12-21 in the project's
      - pass
    * - timer: func at SS, setup / hold
      - pass, +21.9 / +22.3 ps
-     - pass, +39.7 / +14.3 ps
+     - pass, +61.5 / +23.2 ps
    * - timer: func at TT
      - pass, +124.4 / +14.7 ps
-     - pass, +171.7 / +13.9 ps
+     - pass, +158.8 / +12.6 ps
    * - timer: func at FF
      - pass, +177.2 / +9.4 ps
-     - pass, +217.0 / +4.9 ps
+     - pass, +214.1 / +5.2 ps
    * - timer: shift at SS
      - pass, +784.3 / +25.2 ps
-     - pass, +467.8 / +20.0 ps
+     - pass, +476.4 / +25.5 ps
    * - timer: capture at SS
      - pass, +21.9 / +22.3 ps
-     - pass, +39.7 / +14.3 ps
+     - pass, +57.4 / +23.2 ps
    * - timer: bist at SS
      - pass, +21.9 / +22.3 ps
-     - pass, +39.7 / +14.3 ps
+     - pass, +62.7 / +23.2 ps
    * - KLayout: GDS
      - pass, 133.92 x 146.88 um
      - pass, 429.84 x 354.24 um, the partition placed four times
    * - port arcs of the top's view against flat timing at SS
      -
-     - pass, worst group 6.5 ps (TAP hold), every group within 10 ps
+     - pass, worst group 6.4 ps (TAP hold), every group within 10 ps
 
 A read-back passes when each view is read without error and every driver with a load is annotated; the slack is reported, not judged.
 
@@ -513,39 +515,40 @@ A read-back passes when each view is read without error and every driver with a 
    * - ingress
      - 259
      - 259
-     - -0.82 (``s_axis_tready``)
-     - -0.47
+     - -0.63 (``s_axis_tready``)
+     - -0.17 (``s_axis_tready``)
    * - result
      - 259
      - 247
-     - -2.57 (``m_axis_tready``)
-     - -1.25
+     - -1.38 (``m_axis_tdata[212]``)
+     - -1.45 (``m_axis_tdata[177]``)
    * - APB
      - 81
      - 60
-     - -0.77
-     - -1.85 (``pslverr``)
+     - -0.71 (``prdata[29]``)
+     - -1.31 (``pslverr``)
    * - TAP
      - 3
      - 3
-     - -0.38
-     - -6.46 (``tms``)
+     - -0.25 (``tdo``)
+     - -6.36 (``tms``)
    * - scan
      - 82
      - 82
-     - -4.94 (``scan_out[39]``)
-     - +3.29
+     - -5.35 (``scan_out[16]``)
+     - +2.94
    * - resets
      - 4
      - 4
-     - +0.08
+     - -0.15 (``rst_n``)
      - not timed
 
 Open items
 ----------
 
-Both levels pass the sign-off whole (signoff-partition-5 and signoff-top-5), and signoff/pending is empty. What stays open and touches the integration:
+Both levels pass the sign-off whole and under the release bars (signoff-partition-6 and signoff-top-6, release 1.1), and signoff/pending is empty. What stays open and touches the integration:
 
-- The top's global route ends with 12 gcell edges one track into the router's reserve, on the M5 straps' columns by the notch corner and at the east end of the region above ``u_part0`` (route-top-6), which detailed routing clears with no marker. The corridor by the notch corner is the top's fullest place (specification, Routing budget): a change of the top's floorplan or of the partitions' pins there should add no net across it.
+- The top's global route ends with 19 gcell edges one track into the router's reserve, on the M5 straps' column at the notch corner and at the east end of the region above ``u_part0`` (route-top-8), which detailed routing clears with no marker. The corridor by the notch corner is the top's fullest place (specification, Routing budget): a change of the top's floorplan or of the partitions' pins there should add no net across it.
 - The design point leaves 0.1% of the top's drop share at the hub's north-east corner (2.40% against 2.5% on VDD): the chip's bumps there should not stand further from the hub than the array of this note gives.
+- In scan shift, OpenSTA leaves the registers behind the clock gates untimed, and with them a clock's port budgets whenever its reference register is one of them (Port budgets). The sign-off times them.
 - The sign-off's DRC deck runs on a sample of windows (42 of 210 in the partition, 310 of 1,548 in the top); a DRC run of the whole die at the chip level is still needed.

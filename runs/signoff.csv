@@ -3,19 +3,19 @@ hj_engine,bench_bist_cycles,2599
 hj_engine,bench_build_rate_permille,1000
 hj_engine,bench_probe_latency_cycles,17
 hj_engine,bench_probe_rate_permille,1000
-hj_engine,cell_area_um2,4610.46
+hj_engine,cell_area_um2,4710.33
 hj_engine,core_area_um2,150578
 hj_engine,die_area_um2,152267
 hj_engine,excepted_endpoints,2667
 hj_engine,exceptions,19
-hj_engine,hold_slack_ns,0.004893
+hj_engine,hold_slack_ns,0.004912
 hj_engine,max_delays_ns,11
 hj_engine,period_ns,1
-hj_engine,power_mw,174.536
-hj_engine,setup_slack_ns,0.03965
-hj_engine,synth_cells,20226
-hj_engine,timed_endpoints,66240
-hj_engine,wire_length_um,599110
+hj_engine,power_mw,174.56
+hj_engine,setup_slack_ns,0.057398
+hj_engine,synth_cells,20080
+hj_engine,timed_endpoints,66248
+hj_engine,wire_length_um,598348
 hj_partition,bench_bist_cycles,2599
 hj_partition,bench_build_rate_permille,1000
 hj_partition,bench_probe_latency_cycles,17
