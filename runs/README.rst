@@ -156,5 +156,35 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 12
      - 0
      - 4,588
+   * - signoff-partition-6 (release 1.1)
+     - 8360329, clean clone beside the locked limits
+     - hj_partition
+     - GDS without dates, whole sign-off with --record, then --release
+     - +21.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,744
+   * - route-top-7 (signoff-top-6)
+     - 8360329, project build and clean clone, byte-identical
+     - hj_engine
+     - ECO and GDS, whole sign-off with --record, SIGNOFF FAIL (crossings, a scan hop)
+     - +42.6 (sign-off)
+     - 0
+     - +5.2 (FF)
+     - 18
+     - 0
+     - 4,734
+   * - route-top-8 (signoff-top-7, release 1.1)
+     - d5a16ec, project build and clean clone, byte-identical
+     - hj_engine
+     - ECO and GDS, whole sign-off with --record, SIGNOFF PASS, then --release
+     - +57.4 (sign-off, capture)
+     - 0
+     - +4.9 (FF)
+     - 19
+     - 0
+     - 4,688
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst, release-1.0.rst, route-top-5.rst, route-top-6.rst and signoff-top-5.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst, release-1.0.rst, route-top-5.rst, route-top-6.rst, signoff-top-5.rst, route-top-7.rst, signoff-top-6.rst, route-top-8.rst and release-1.1.rst (with signoff-partition-6 and signoff-top-7). The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.
