@@ -274,7 +274,7 @@ The specification splits the 3% static drop budget between the levels, whose dro
      - 2.40% on VDD (16.8 mV), 1.64% on VSS (11.5 mV)
      - as above
 
-The top's worst drop at the design point is at the north-east corner of the hub beside the staging register files, whose nearest VDD bumps stand 59 um away, so the top keeps only 0.1% of its share there. Drop maps of both rails are runs/hj_engine_VDD_drop.png and runs/hj_engine_VSS_drop.png.
+The top's worst drop at the design point is at the north-east corner of the hub beside the staging register files, whose nearest VDD bumps stand 59 um away, so the top keeps only 0.1% of its share there (2.39% on VDD in route-top-8). Drop maps of both rails are runs/hj_engine_VDD_drop.png and runs/hj_engine_VSS_drop.png.
 
 Clocks and resets
 -----------------

@@ -6,7 +6,7 @@ Bourree-HJ is a multi-column hash-join engine for a database accelerator, implem
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-5 (commit b1fb972, runs/release-1.0.rst) and the top's from signoff-top-5 (route-top-6, built by the committed flow at 8360118) unless the row names another run.
+Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-6 and the top's from signoff-top-7 (route-top-8), the recorded runs of release 1.1 (runs/release-1.1.rst), unless the row names another run.
 
 | target | limit | hj_partition | hj_engine | run |
 |---|---|---|---|---|
@@ -14,33 +14,33 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | probe rate, at most one match a probe | 1000 per mille | | 1000 | signoff bench |
 | probe latency | 18 cycles at most | | 17 | signoff bench |
 | BIST run | 20,000 cycles at most | | 2,599 | signoff bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-5, signoff-top-5 |
-| coverage | 90% of lines and branches | 100% and 100% | 99.0% and 94.8% | signoff-partition-5, signoff-top-5 |
-| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +39.7 ps in func, capture and bist | signoff-partition-5, signoff-top-5 |
-| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +4.9 ps | signoff-partition-5, signoff-top-5 |
-| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 65.9 ps at SS and 54.5 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-6 |
-| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +39.7 ps, hold +4.9 ps at worst) | make flat-timing, route-top-6 |
-| size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 34,780: 27,631 cells, 7,141 taps, 8 macros (20,226 after synthesis); the whole engine 94,344 with its 40 macros | final DEFs of signoff-partition-5 and signoff-top-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-6, signoff-top-7 |
+| coverage | 90% of lines and branches | 100% and 100% | 99.1% and 94.8% | signoff-partition-6, signoff-top-7 |
+| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +57.4 ps (capture), +59.6 ps in func | signoff-partition-6, signoff-top-7 |
+| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +4.9 ps | signoff-partition-6, signoff-top-7 |
+| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 75.6 ps at SS and 42.5 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-8 |
+| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +57.4 ps, hold +4.3 ps at worst) | make flat-timing, route-top-8 |
+| size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 36,279: 29,130 cells, 7,141 taps, 8 macros (20,080 after synthesis); the whole engine 95,843 with its 40 macros | final DEFs of signoff-partition-6 and signoff-top-7 |
 | partition utilization | 53% | 53.6% placed, 53.7% routed | | signoff-partition-4 |
-| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-6 |
+| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-8 |
 | outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | signoff goals |
-| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-6 |
-| hold-buffer area | under 10% of cell area | 1.55% routed | 1.82% routed | signoff-partition-4, route-top-6 |
+| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-8 |
+| hold-buffer area | under 10% of cell area | 1.55% routed | 3.94% routed | signoff-partition-4, route-top-8 |
 | scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, one lockup latch, longest hop 33.6 um | make LEVEL-floorplan-check |
-| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-6 |
-| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-5, signoff-top-5 |
-| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.40% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-6 |
-| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-5, signoff-top-5 |
-| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-5, signoff-top-5 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-partition-5, signoff-top-5 |
+| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-8 |
+| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-6, signoff-top-7 |
+| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-8 |
+| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-6, signoff-top-7 |
+| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-6, signoff-top-7 |
+| whole sign-off | SIGNOFF PASS, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | signoff-partition-6, signoff-top-7, release 1.1 |
 
 ![routed top](runs/hj_engine_routed.png)
 
 ## Status
 
-The RTL is frozen at commit f00ff41, the last change to rtl/: from then on an RTL change needs a reason from a report, a review or a failing test (doc/specification.rst, RTL freeze).
+The RTL is frozen at commit f00ff41: from then on an RTL change needs a reason from a report, a review or a failing test (doc/specification.rst, RTL freeze). One change has been made since, the BIST start register of commit 4ff3a6e, for the failing bench run `bist_saturate`.
 
-Both levels are signed off. The partition's sign-off is signoff-partition-5: a clean clone at commit b1fb972 with an empty build folder built both levels from the RTL to GDS and ran the sign-off command whole on each with `--record`. Since then the top's global-route repairs are back on for slew, capacitance and fanout, and its ECO keeps 5 ps of hold in hand (runs/closure-routing.rst, runs/closure-timing.rst): the committed flow at 8360118 built both levels again in the project's build folder, the partition byte-identical to signoff-partition-5, and the top as route-top-6, whose whole sign-off run with `--record`, signoff-top-5, gives SIGNOFF PASS (runs/signoff-top-5.rst). The figures of both levels are in runs/signoff.csv. The project's own checks that `make signoff` runs next (flat timing of both levels in every mode at SS and FF, the drop at the design point, the scan shift through all 40 chains, the reset check, the target and floorplan checks, and the flow's correlation with the sign-off) all pass on the same databases. signoff/pending is empty. Release 1.0 is the design and flow of commit b1fb972 with route-top-4: runs of the sign-off command under the release bars (`--release`, against the record) passed on both levels there (runs/release-1.0.rst), and the tag `v1.0` marks the commit that records them. The layout on main has changed since (route-top-6) and has not been run under the release bars.
+Both levels are signed off, and release 1.1 is commit 0baa614 (runs/release-1.1.rst). A clone of the repository beside the locked limits, so that the lock check ran, with an empty build folder, built both levels from the RTL to GDS and ran the sign-off command whole on each with `--record`: signoff-partition-6 (at 8360329) and signoff-top-7 (route-top-8, at d5a16ec) give SIGNOFF PASS. At 0baa614, which adds only run records and documents to d5a16ec, the clone wrote both levels' GDS again from the same databases with the same sha256, and then both levels passed `signoff run --release` against the record, the top's levels check reading the rewritten partition GDS with no file put back. The project's build folder built the same commit to the same bytes. Every own check that `make signoff` runs passed there: flat timing of both levels in every mode at SS and FF, the drop at the design point, the scan shift through all 40 chains, the reset check, the target and floorplan checks and the flow's correlation with the sign-off. Since release 1.0 the top's BIST engines start in the same cycle as the partitions' (an RTL change for the failing bench run `bist_saturate`), the top's synthesized netlist is proved equal to its RTL (`make hj_engine-equivalence`), the top's ECO keeps the slow corner's late paths out of the fast corner's hold repair (runs/closure-timing.rst), scan stitching keeps synchronizers' first stages off clock changes (runs/signoff-top-6.rst), and the GDS and hand-off SPEF are written without dates. The figures of both levels are in runs/signoff.csv, and signoff/pending is empty. Release 1.0 is commit b1fb972 with route-top-4 (runs/release-1.0.rst).
 
 The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um notch (doc/specification.rst, Outline), within the specification's 152,300 um2 for the bounding rectangle.
 
@@ -48,17 +48,18 @@ The closure of the routed top's misses is recorded class by class in runs/: rout
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
-  - The top's global route ends with a dozen gcell edges one track into the router's reserve (17 after the first route and 12 at the end in route-top-5 and route-top-6), on the M5 straps' columns where the corridor's buses pass the notch corner and at the east end of the region above `u_part0`; detailed routing clears them with no marker, but the flow's overflow limit is 24, not the 0 that closure asks. Three layout changes aimed at it did not remove it (runs/closure-routing.rst): the corridor by the notch corner is full to the reserve, and its first strap column carries M4 at 92% of its tracks, over the 90% that the routing budget asks of a layer (doc/specification.rst, Routing budget). The repairs on the global routes are on for slew, capacitance and fanout only; setup and hold are repaired by the ECO on the sign-off's extraction.
-  - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.40% against 2.5% on VDD in route-top-4 and route-top-6), whose nearest VDD bumps stand 59 um away.
-  - Two builds from the same commit give byte-identical databases and DEF, but not the same GDS bytes: the stream writer puts the date in the GDS header. A partition GDS written again from the same layout therefore no longer matches the GDS that the partition's sign-off judged, and the top's levels check fails on it until the partition is signed off again (the first whole run on route-top-6 did; the judged GDS was put back for signoff-top-5, runs/signoff-top-5.rst). `make signoff` signs the partition off before the top, so it is not caught there.
-  - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4); `signoff lock` in the project's checkout passes.
+  - The top's global route ends with a dozen gcell edges one track into the router's reserve (21 after the first route and 19 at the end in route-top-8, 12 at the end in route-top-6), on the M5 straps' columns where the corridor's buses pass the notch corner and at the east end of the region above `u_part0`; detailed routing clears them with no marker, but the flow's overflow limit is 24, not the 0 that closure asks. Three layout changes aimed at it did not remove it (runs/closure-routing.rst): the corridor by the notch corner is full to the reserve, and its first strap column carries M4 at 92% of its tracks, over the 90% that the routing budget asks of a layer (doc/specification.rst, Routing budget). The repairs on the global routes are on for slew, capacitance and fanout only; setup and hold are repaired by the ECO on the sign-off's extraction.
+  - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.39% against 2.5% on VDD in route-top-8, 2.40% in route-top-6), whose nearest VDD bumps stand 59 um away.
+  - Two builds of one commit differ only in the flow's own SPEF files, whose header carries the writer's date, and in the CPU time that the synthesis report gives. No stage reads either into its hash and neither is handed off. Every database, netlist, DEF, GDS, view and hand-off SPEF came out byte-identical (runs/release-1.1.rst).
+  - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4). Release 1.1's clone was placed beside them, and its lock check passed.
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
-  - The top has about 20,200 cells after synthesis, 26% over its planned 16,000.
-  - The bench's March model assumes that failures from engines of different depths never fall in one cycle, so the record's order between the partitions' and the top's engines within one cycle is not tested.
-  - The sign-off's RTL-to-netlist check of the top settles 26 of its 24,718 compare points, the CRC-32C hash outputs (`u_hash.out_hash`), on 20,000 random cycles, not by proof (signoff-top-2 to signoff-top-5); the project's own equivalence check covers the partition only, so nothing of the project's proves those points either.
+  - The top has about 20,100 cells after synthesis, 26% over its planned 16,000.
+  - Two partitions' BIST failures in one cycle always share an address, because engines of equal depth read in lock step, so the record's choice between partitions is tested at one address only (`bist_saturate`). Failures of different addresses in one cycle cannot be set up.
+  - The sign-off's RTL-to-netlist check of the top still settles 26 of its 24,721 compare points, the CRC-32C outputs (`u_hash.out_hash`), on random cycles (signoff-top-2 to signoff-top-7). The project's own proof now covers them: `make hj_engine-equivalence`, which CI runs, proves the top's synthesized netlist equal to its RTL at all 2,410 of its compare points, and the sign-off's equiv check proves the final netlist equal to the synthesized one. That proof compares the partitions and register files at their pins, holds `scan_en` at 0 and runs without the control rule, so glitches and clock crossings are left to the sign-off's crossing check (tools/README.rst).
   - The sign-off DRC deck runs on a sample of windows: 42 of 210 in the partition and 310 of 1,548 in the top.
   - The partition's `rsp_seq` output is left open at the top, so the one partition mutant that only it shows survives.
-  - The flow's worst shift setup path is a `scan_out` port while the sign-off's is an internal one, so their shift setup figures differ by up to 52 ps (both above +400 ps).
+  - The flow's worst shift setup path is a `scan_out` port while the sign-off's is an internal one, so their shift setup figures differ by up to 48 ps in route-top-8 (both above +400 ps).
+  - In scan shift OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the hand-off read-back and the own flat timing leave the registers behind the 16 clock gates untimed in shift (3,424 endpoints), and with them a clock's port budgets whenever its reference register is one of them (route-top-7's `clk`, not route-top-8's). The sign-off times them in every mode (doc/integration.rst, Port budgets).
 
 ## Layout of the repository
 
@@ -87,6 +88,7 @@ make hj_engine-place_detail    # the top, with the partition's views
 make signoff                   # both levels to GDS, the sign-off command on each, then the own checks
 make flat-timing               # both levels flat, every mode at SS and FF, with the clk skew across them
 make ir-design-point           # the static drop of each level at 1.25 times the greater of probe and BIST power
+make equivalence               # both levels' synthesized netlists proved equal to their RTL
 make scan-shift                # all 40 scan chains of the final netlists, shifted in simulation
 make bump-sources              # regenerate signoff/hj_engine.bumps.toml from the top's grid
 make timing-correlation        # the ECO's last slack against the last sign-off run, by mode and corner
@@ -94,4 +96,4 @@ make chains                    # scan chain definitions of both levels for the h
 make handoff                   # hand-off views of both levels and their read-back, in build/handoff
 ```
 
-`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the sign-off command's lock, design, bench and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of that netlist against the RTL, `signoff run --early` on both levels and the floorplan check. It closes with a line `N passed, N failed`.
+`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the constraint checks of both synthesized levels, the sign-off command's lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proofs of the partition's synthesized and placed netlists and of the top's synthesized netlist against their RTL, `signoff run --early` on both levels, the partition's floorplan and target checks and the four-state reset check. It closes with a line `N passed, N failed`; on 8360329 it took 19 minutes in a clean clone.
