@@ -48,9 +48,10 @@ The closure of the routed top's misses is recorded class by class in runs/: rout
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
-  - The top's global route ends with a dozen gcell edges one track into the router's reserve (21 after the first route and 19 at the end in route-top-8, 12 at the end in route-top-6), on the M5 straps' columns where the corridor's buses pass the notch corner and at the east end of the region above `u_part0`; detailed routing clears them with no marker, but the flow's overflow limit is 24, not the 0 that closure asks. Three layout changes aimed at it did not remove it (runs/closure-routing.rst): the corridor by the notch corner is full to the reserve, and its first strap column carries M4 at 92% of its tracks, over the 90% that the routing budget asks of a layer (doc/specification.rst, Routing budget). The repairs on the global routes are on for slew, capacitance and fanout only; setup and hold are repaired by the ECO on the sign-off's extraction.
+  - The top's global route ends with about twenty gcell edges one track into the router's reserve (21 after the first route and 19 at the end in route-top-8, 12 at the end in route-top-6), on the M5 straps' columns where the corridor's buses pass the notch corner and at the east end of the region above `u_part0`; detailed routing clears them with no marker, but the flow's overflow limit is 24, not the 0 that closure asks. Three layout changes aimed at it did not remove it (runs/closure-routing.rst): the corridor by the notch corner is full to the reserve, and its first strap column carries M4 at 92% of its tracks, over the 90% that the routing budget asks of a layer (doc/specification.rst, Routing budget). The repairs on the global routes are on for slew, capacitance and fanout only; setup and hold are repaired by the ECO on the sign-off's extraction.
   - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.39% against 2.5% on VDD in route-top-8, 2.40% in route-top-6), whose nearest VDD bumps stand 59 um away.
   - Two builds of one commit differ only in the flow's own SPEF files, whose header carries the writer's date, and in the CPU time that the synthesis report gives. No stage reads either into its hash and neither is handed off. Every database, netlist, DEF, GDS, view and hand-off SPEF came out byte-identical (runs/release-1.1.rst).
+  - In the release clone, `make` after both levels' finish stamps were removed ran the top again from its floorplan, not from the finish stage alone, and the cause was not found. Every stage gave the same bytes, so the result stands, but the run took 16 minutes where 3 were expected.
   - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4). Release 1.1's clone was placed beside them, and its lock check passed.
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
   - The top has about 20,100 cells after synthesis, 26% over its planned 16,000.
