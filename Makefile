@@ -315,3 +315,4 @@ clean:
 
 # Hand-off views of both levels (make handoff)
 include scripts/handoff.mk
+include eco/eco1.mk

@@ -263,8 +263,14 @@ Registers are 32 bits wide and word aligned, and unused bits read as zero. Confi
      - ``DROPPED``
      - RO
      - build rows dropped on a full bucket
+   * - ``0x058``
+     - ``MISSES``
+     - RO
+     - probe rows that matched no build row, counted when the partition responds (``hj_engine_eco1`` only)
 
-Counters are 32 bits, wrap at 2\ :sup:`32`, and are cleared by ``rst_n``, ``por_n`` and ``CLEAR_COUNTERS``. Configuration is read by rows as they pass the key-assembly stage, so it must only be changed while ``STATUS.BUSY`` is 0. A row in flight during a configuration write may be processed with either value.
+Counters are 32 bits, wrap at 2\ :sup:`32`, and are cleared by ``rst_n``, ``por_n`` and ``CLEAR_COUNTERS``.
+
+``MISSES`` exists only in the ECO build ``hj_engine_eco1`` (release 1.2). In the released ``hj_engine`` of release 1.1, ``0x058`` is an address not listed and completes with ``PSLVERR``. A probe is a miss when no slot of its bucket matches it as defined under Build and probe, so a probe whose tag and equality columns agree with a slot but whose residual predicate fails is a miss. Once every row has drained, ``PROBES`` equals ``MISSES`` plus the number of probes with at least one match. Configuration is read by rows as they pass the key-assembly stage, so it must only be changed while ``STATUS.BUSY`` is 0. A row in flight during a configuration write may be processed with either value.
 
 APB access
 ----------
