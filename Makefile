@@ -252,17 +252,19 @@ $(addsuffix -targets,$(LEVELS)): %-targets: build/%/6_place_detail.odb
 	scripts/check_targets.sh build/$*/6_place_detail.def
 
 # Flat timing of the routed top with its partitions, every mode at SS and FF, with the clk skew across both levels,
-# on the netlists and parasitics of both levels' last whole sign-off runs
+# on the netlists and parasitics of both levels' last whole sign-off runs. FLAT_TOP names the top's run
+# (hj_engine_eco1 for the ECO).
+FLAT_TOP ?= hj_engine
 .PHONY: flat-timing
 flat-timing: | $(LIB_STAMP)
 	@failed=0; \
 	for mode in $(MODES); do for corner in SS FF; do \
 	  SIGNOFF_MODE=$$mode CORNER=$$corner LIB_DIR=$(LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TOP_NETLIST=build/signoff/hj_engine/layout/final.v TOP_SPEF=build/signoff/hj_engine/parasitics/$$corner.spef \
+	  TOP_NETLIST=build/signoff/$(FLAT_TOP)/layout/final.v TOP_SPEF=build/signoff/$(FLAT_TOP)/parasitics/$$corner.spef \
 	  PARTITION_NETLIST=build/signoff/hj_partition/layout/final.v \
 	  PARTITION_SPEF=build/signoff/hj_partition/parasitics/$$corner.spef \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/hj_engine/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
-	  grep -E '^flat ' build/hj_engine/flat_$${mode}_$$corner.log || { echo "flat $$mode $$corner: FAIL, no result"; failed=1; }; \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/$(FLAT_TOP)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^flat ' build/$(FLAT_TOP)/flat_$${mode}_$$corner.log || { echo "flat $$mode $$corner: FAIL, no result"; failed=1; }; \
 	done; done; \
 	exit $$failed
 
@@ -286,16 +288,23 @@ $(addprefix ir-design-point-,$(LEVELS)): ir-design-point-%: build/%/10_eco.odb |
 bump-sources: build/hj_engine/10_eco.odb | $(LIB_STAMP)
 	$(call level_env,hj_engine) DB=$< BUMPS_TOML=signoff/hj_engine.bumps.toml $(LAYOUT) scripts/bump_sources.tcl
 
-# Whole sign-off: both levels to GDS, the sign-off command on each, then the project's own checks.
-# SIGNOFF_ARGS passes options to the sign-off command: --release for the release run, --record to renew
-# runs/signoff.csv.
+# Whole sign-off: both levels and the ECO to GDS, the sign-off command on each, then the project's own checks.
+# The top is built by a second make, which reads the partition's views as they then stand: the views chosen
+# for the top's synthesis are found when the Makefile is read. SIGNOFF_ARGS passes options to the sign-off
+# command: --release for the release run, --record to renew runs/signoff.csv. SIGNOFF_THREADS sets its thread
+# count alone, since synthesis also reads NUM_CORES.
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= $(NUM_CORES)
 .PHONY: signoff
-signoff: build/hj_partition/final.def hj_partition-views build/hj_engine/final.def
-	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/hj_partition.toml
-	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) signoff/hj_engine.toml
+signoff:
+	$(MAKE) --no-print-directory build/hj_partition/final.def hj_partition-views
+	$(MAKE) --no-print-directory build/hj_engine/final.def $(ECO1_DIR)/final.def
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/hj_partition.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/hj_engine.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$(ECO1).toml
 	$(MAKE) --no-print-directory flat-timing ir-design-point scan-shift reset-x $(addsuffix -targets,$(LEVELS)) \
 	  $(addsuffix -floorplan-check,$(LEVELS)) timing-correlation
+	$(MAKE) --no-print-directory $(ECO1)-checks
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -306,7 +315,8 @@ test-doc:
 	python3 scripts/bist_steps.py --check doc/test.rst
 
 CI_CHECKS += lint test-doc check-sdc function hj_partition-equivalence hj_partition-place_global \
-  hj_partition-equivalence-placed early hj_engine-equivalence hj_partition-floorplan-check hj_partition-targets reset-x
+  hj_partition-equivalence-placed early hj_engine-equivalence hj_partition-floorplan-check hj_partition-targets reset-x \
+  hj_engine_eco1-lint hj_engine_eco1-ci-function hj_engine_eco1-equivalence
 ci test:
 	scripts/run_checks.sh $(CI_CHECKS)
 

@@ -361,3 +361,20 @@ RTL freeze
 The RTL is frozen at commit f00ff41, the last change to rtl/. Both levels were laid out and signed off from it (runs/signoff-partition-3.rst and runs/signoff-top-1.rst). From here on an RTL change needs a reason from a report, a review or a failing test, and each such change names that reason in its commit.
 
 One change has been made since. The failure record orders reads of one cycle by macro ID, but the top's March engines started a cycle ahead of the partitions', whose start passes a port register, so a staging or queue failure was recorded ahead of a partition failure from the same step of the run. The bench run ``bist_saturate`` (seed 11) failed on it with ``MBIST_STATUS`` ``0x005021FFD`` (macro 33) against the expected ``0x00C000FFD`` (macro 0). Commit 4ff3a6e registers the start in ``hj_bist_top`` as well. The partition's RTL is unchanged, and the top went through the whole flow again (runs/route-top-7.rst and runs/route-top-8.rst).
+
+Functional ECO 1
+----------------
+
+Release 1.1 (commit 0baa614) froze the top as laid out in route-top-8. Changes to the engine after it are made as ECOs on that routed database, not as a new build from the RTL. ``rtl/``, ``tb/`` and every released layout script stay as they are, so ``make`` still rebuilds the released databases with release 1.1's sha256. The first ECO, ``hj_engine_eco1`` (release 1.2), adds the ``MISSES`` counter at ``0x058`` (doc/interface.rst). The partition does not change.
+
+The RTL change is ``eco/rtl.patch``. ``hj_return_buffer`` registers ``evt_miss`` beside ``evt_matches``: a probe response with no matching slot. ``hj_regs`` counts it in ``misses_count`` exactly as ``dropped_count`` counts ``evt_drop``, clears it with the other counters and returns it on a read of ``0x058``. The bench and reference model changes are ``eco/tb.patch``. Make applies both to a copy in ``build/hj_engine_eco1/src`` and never to ``rtl/`` or ``tb/``.
+
+The layout change is ``eco/insert.tcl``, run on the released ``build/hj_engine/10_eco.odb``. Its netlist is derived in three parts:
+
+* ``evt_miss`` and its fan-in cone are copied from the synthesis of the patched RTL (``eco/cones.py``), whose register names match the released ones.
+* The 32 ``misses_count`` registers and their adder and clear are copies of ``dropped_count``'s fan-in cone in the released layout, with ``dropped_count`` and ``evt_drop`` read as ``misses_count`` and ``evt_miss``. That logic is already sized for the layout, where the patched RTL's own synthesis of the adder missed setup by 237 ps after routing.
+* The read of ``0x058`` is mapped by hand. In the released top ``0x058`` is unlisted, so a read there loads ``reg_rdata`` with 0 and sets ``reg_error``. The ECO ORs ``misses_count`` into each ``reg_rdata`` bit's D and clears ``reg_error``'s D when a read of ``0x058`` is decoded, 71 gates in all.
+
+The ECO's netlist is checked by two proofs. The sign-off's equiv check proves the final netlist equal to the patched RTL's synthesis, register by register, and ``make hj_engine_eco1-equivalence`` proves that synthesis equal to the patched RTL.
+
+New cells go into free sites beside the cells they connect to, with every released cell locked. The new registers are scan flops on the clock leaves of the neighbouring counters and are stitched into the top's chains where they add the least wire. The released detailed route, timing repair and finish scripts then run unchanged on the result. ``signoff/hj_engine_eco1.toml`` signs the ECO off with the same limits and a ``[frozen]`` table against the released database.

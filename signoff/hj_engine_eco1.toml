@@ -11,9 +11,33 @@ gds = "build/hj_engine_eco1/final.gds"
 
 # The released top's routed database, as the base flow rebuilds it
 [frozen]
-start = "build/hj_engine/10_eco.odb"
+start = "build/hj_engine/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO on the released layout: new cells go into free sites, and no released cell moves"
+
+# The ECO's own bounds, derived in runs/eco1.rst from the logic difference: 225 cells of new logic, at most one
+# buffer for each of the 40 nets that the new logic reads from the released layout, and at most two repair
+# cells for each of the 66 registers whose D the ECO adds or changes
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 397
+
+[[goal]]
+figure = "cells_resized"
+max = 66
+
+# The nets that the insertion edits (382), and as many again for neighbours that the detailed router reroutes
+[[goal]]
+figure = "nets_rerouted"
+max = 764
 
 [[mode]]
 name = "func"
