@@ -78,8 +78,11 @@ block_slow_view = $(if $(filter hj_engine,$(1)),$(wildcard $(view_dir)/hj_partit
 # Layout runs use a fixed thread count for each level, so that they repeat exactly.
 LAYOUT_THREADS_hj_partition := 6
 LAYOUT_THREADS_hj_engine := 10
-level_env = DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
-  SDC_FILES=constraints/$(1).sdc SIGNOFF_MODE=$(SIGNOFF_MODE) NUM_CORES=$(LAYOUT_THREADS_$(1))
+# The ECO's build folder holds a layout of hj_engine.
+level_design = $(if $(filter hj_engine_eco1,$(1)),hj_engine,$(1))
+level_env = DESIGN=$(call level_design,$(1)) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
+  SDC_FILES=constraints/$(call level_design,$(1)).sdc SIGNOFF_MODE=$(SIGNOFF_MODE) \
+  NUM_CORES=$(LAYOUT_THREADS_$(call level_design,$(1)))
 
 sdc_files = $(wildcard constraints/common.sdc constraints/$(1).sdc)
 stage_scripts = $(addprefix flow/,$(addsuffix .tcl,$(STAGES) views abstract))
@@ -323,6 +326,8 @@ ci test:
 clean:
 	rm -rf build/hj_partition build/hj_engine build/ci
 
-# Hand-off views of both levels (make handoff)
-include scripts/handoff.mk
+# Functional ECO 1 on the released top
 include eco/eco1.mk
+
+# Hand-off views of both levels and the ECO (make handoff)
+include scripts/handoff.mk

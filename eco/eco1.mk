@@ -57,8 +57,7 @@ $(ECO1)-synth: $(ECO1_DIR)/synth.v
 # and routes them globally; the released detailed route, ECO and finish scripts then run unchanged on the result.
 ECO1_START_DB := build/hj_engine/10_eco.odb
 ECO1_START_CHAINS := build/hj_engine/scan_chains.txt
-eco1_env = DESIGN=hj_engine BUILD_DIR=$(ECO1_DIR) PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) \
-  SDC_FILES=constraints/hj_engine.sdc SIGNOFF_MODE=$(SIGNOFF_MODE) NUM_CORES=$(LAYOUT_THREADS_hj_engine)
+eco1_env = $(call level_env,$(ECO1))
 
 $(ECO1_DIR)/eco1_cones.txt: eco/cones.py $(ECO1_DIR)/synth.v build/hj_engine/synth.v | $(LIB_STAMP)
 	python3 eco/cones.py --old build/hj_engine/synth.v --new $(ECO1_DIR)/synth.v --lib-dir $(LIB_DIR) \
