@@ -35,7 +35,15 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+
+# Make 4.4 takes a missing hash file that is named here only as a target for an intermediate file, looks through
+# it to FORCE and remakes every stage behind it although no hash changed. No file is intermediate for that reason.
+# An older make has no .NOTINTERMEDIATE and keeps its intermediate files through .SECONDARY.
+ifneq ($(filter notintermediate,$(.FEATURES)),)
+.NOTINTERMEDIATE:
+else
 .SECONDARY:
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -108,10 +116,15 @@ build/%/synth.v: build/%/synth.hash | $(LIB_STAMP)
 	cat build/$*/synth/cells.txt
 
 # Layout stages: $(call stage,STAGE,RESULT,PREVIOUS RESULT)
-define stage
-build/%/$(2).hash: build/%/$(3) FORCE
-	$$(call stamp,$$< flow/$(1).tcl $$(call flow_shared,$$*) $$(call sdc_files,$$*) $$(wildcard $$(call block_views,$$*)),\
+# $(call stage_hash,STAGE,RESULT,PREVIOUS RESULT[,FIRST]) makes FIRST before the previous result.
+define stage_hash
+build/%/$(2).hash: $(4) build/%/$(3) FORCE
+	$$(call stamp,build/$$*/$(3) flow/$(1).tcl $$(call flow_shared,$$*) $$(call sdc_files,$$*) $$(wildcard $$(call block_views,$$*)),\
 	  $$(SIGNOFF_MODE))
+endef
+
+define stage
+$(call stage_hash,$(1),$(2),$(3))
 
 build/%/$(2): build/%/$(2).hash | $$(LIB_STAMP)
 	$$(call level_env,$$*) $$(LAYOUT) flow/$(1).tcl 2>&1 | tee build/$$*/$(1).log
@@ -132,6 +145,10 @@ $(eval $(call stage,finish,final.def,10_eco.odb))
 $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail 7_cts 8_route_global \
   9_route 10_eco final,$(eval build/hj_engine/$(stage).$(if $(filter final,$(stage)),def,odb).hash: $(call block_views,hj_engine)))
 build/hj_engine/final.def.hash: build/hj_partition/final.def
+
+# The top's synthesis takes in the partition's slow view only where it already stands, so the top's layout makes
+# the views before the netlist. Synthesis alone (the checks) still takes the partition as a black box.
+$(eval build/hj_engine/1_floorplan.odb.hash: $(call stage_hash,floorplan,1_floorplan.odb,synth.v,$(partition_views)))
 
 # Partition views for the top, one corner a session
 build/hj_partition/views.hash: build/hj_partition/10_eco.odb FORCE
@@ -292,8 +309,8 @@ bump-sources: build/hj_engine/10_eco.odb | $(LIB_STAMP)
 	$(call level_env,hj_engine) DB=$< BUMPS_TOML=signoff/hj_engine.bumps.toml $(LAYOUT) scripts/bump_sources.tcl
 
 # Whole sign-off: both levels and the ECO to GDS, the sign-off command on each, then the project's own checks.
-# The top is built by a second make, which reads the partition's views as they then stand: the views chosen
-# for the top's synthesis are found when the Makefile is read. SIGNOFF_ARGS passes options to the sign-off
+# The partition and its views are made first, so that the top's and the ECO's synthesis read the partition's
+# slow view. SIGNOFF_ARGS passes options to the sign-off
 # command: --release for the release run, --record to renew runs/signoff.csv. SIGNOFF_THREADS sets its thread
 # count alone, since synthesis also reads NUM_CORES.
 SIGNOFF_ARGS ?=
