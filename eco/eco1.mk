@@ -59,7 +59,8 @@ ECO1_START_DB := build/hj_engine/10_eco.odb
 ECO1_START_CHAINS := build/hj_engine/scan_chains.txt
 eco1_env = $(call level_env,$(ECO1))
 
-$(ECO1_DIR)/eco1_cones.txt: eco/cones.py $(ECO1_DIR)/synth.v build/hj_engine/synth.v | $(LIB_STAMP)
+# The views come ahead of the patched RTL's synthesis, which then reads the partition's slow view.
+$(ECO1_DIR)/eco1_cones.txt: eco/cones.py $(partition_views) $(ECO1_DIR)/synth.v build/hj_engine/synth.v | $(LIB_STAMP)
 	python3 eco/cones.py --old build/hj_engine/synth.v --new $(ECO1_DIR)/synth.v --lib-dir $(LIB_DIR) \
 	  --only '^u_return\.evt_miss' --out $@
 
@@ -135,3 +136,9 @@ eco1_sources = $(if $(engine_view),$(filter-out %/hj_partition.sv,$(call rtl_fil
 .PHONY: $(ECO1)-equivalence
 $(ECO1)-equivalence: $(ECO1_DIR)/synth.v
 	$(call equivalence,hj_engine,$<,$(eco1_sources),$(liberty_ss) $(realpath $(engine_view)),$(realpath build)/$(ECO1)/equivalence,$(ECO1_DIR)/synth_stages,$(if $(engine_view),,hj_partition))
+
+# Pictures of the new cells, the whole top and the counter's region (runs/hj_engine_eco1_*.png)
+.PHONY: $(ECO1)-picture
+$(ECO1)-picture: $(ECO1_DIR)/final.def
+	$(eco1_env) PICTURE_DEF=$< PICTURE_PNG=$(ECO1_DIR)/eco1.png PICTURE_BOXES=$(ECO1_DIR)/eco1_boxes.txt \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl
