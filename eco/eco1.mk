@@ -64,8 +64,10 @@ $(ECO1_DIR)/eco1_cones.txt: eco/cones.py $(partition_views) $(ECO1_DIR)/synth.v 
 	python3 eco/cones.py --old build/hj_engine/synth.v --new $(ECO1_DIR)/synth.v --lib-dir $(LIB_DIR) \
 	  --only '^u_return\.evt_miss' --out $@
 
+build/hj_engine/8_route_global_congestion.rpt: build/hj_engine/8_route_global.odb ;
+
 $(ECO1_DIR)/8_route_global.odb.hash: $(ECO1_DIR)/eco1_cones.txt $(ECO1_START_DB) $(ECO1_START_CHAINS) \
-  $(partition_views) FORCE
+  build/hj_engine/8_route_global_congestion.rpt $(partition_views) FORCE
 	$(call stamp,$(filter-out FORCE,$^) eco/insert.tcl $(call flow_shared,hj_engine) $(call sdc_files,hj_engine),\
 	  $(SIGNOFF_MODE))
 

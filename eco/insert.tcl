@@ -693,4 +693,18 @@ global_route -end_incremental -allow_congestion
 global_connect
 check_supplies
 
+# Detailed routing starts only with no more overflow than the released global route left (route-top-8).
+proc overflow_markers {file} {
+  set channel [open $file]
+  set count [regexp -all {violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set released_overflow [overflow_markers [file join [file dirname $::env(START_DB)] 8_route_global_congestion.rpt]]
+set overflow [overflow_markers $build_dir/eco1_congestion.rpt]
+note "global route overflow: $overflow gcell edges, $released_overflow in the released layout"
+if {$overflow > $released_overflow} {
+  error "the ECO's global route overflows on $overflow gcell edges, more than the released $released_overflow"
+}
+
 save_checkpoint 8_route_global
