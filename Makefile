@@ -320,8 +320,14 @@ signoff:
 	$(MAKE) --no-print-directory build/hj_partition/final.def hj_partition-views
 	$(MAKE) --no-print-directory build/hj_engine/final.def $(ECO1_DIR)/final.def
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/hj_partition.toml
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/hj_engine.toml
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$(ECO1).toml
+	@# The top and the ECO each read the partition's run alone, so they run side by side.
+	@mkdir -p build/signoff
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/hj_engine.toml > build/signoff/hj_engine.log 2>&1 & \
+	  top=$$!; \
+	  signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/$(ECO1).toml > build/signoff/$(ECO1).log 2>&1; \
+	  eco=$$?; wait $$top; top_status=$$?; \
+	  tail -n 2 build/signoff/hj_engine.log build/signoff/$(ECO1).log; \
+	  [ $$top_status -eq 0 ] && [ $$eco -eq 0 ]
 	$(MAKE) --no-print-directory flat-timing ir-design-point scan-shift reset-x $(addsuffix -targets,$(LEVELS)) \
 	  $(addsuffix -floorplan-check,$(LEVELS)) timing-correlation
 	$(MAKE) --no-print-directory $(ECO1)-checks
