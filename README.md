@@ -46,12 +46,15 @@ The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um n
 
 The closure of the routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
 
+ECO 1 (`hj_engine_eco1`, release 1.2 when signed off) adds the `MISSES` counter at `0x058` as an ECO on release 1.1's routed top (runs/eco1.rst, run eco1-1 at c7674c8). A clean clone rebuilt the released levels with release 1.1's sha256, and then built the ECO: 255 cells added, none moved, removed or resized, 620 nets rerouted, setup +21.0 ps at SS and hold +5.2 ps at FF. The ECO is not signed off yet, and release 1.2 has not been made. Three steps have not run: the whole sign-off run with `--record`, the `--release` run, and three own checks on the ECO (flat timing, the drop at the design point, and correlation). The patched bench has not been seen to fail on the released RTL or on a mutant of the miss logic. The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
+
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
   - The top's global route ends with about twenty gcell edges one track into the router's reserve (21 after the first route and 19 at the end in route-top-8, 12 at the end in route-top-6), on the M5 straps' columns where the corridor's buses pass the notch corner and at the east end of the region above `u_part0`; detailed routing clears them with no marker, but the flow's overflow limit is 24, not the 0 that closure asks. Three layout changes aimed at it did not remove it (runs/closure-routing.rst): the corridor by the notch corner is full to the reserve, and its first strap column carries M4 at 92% of its tracks, over the 90% that the routing budget asks of a layer (doc/specification.rst, Routing budget). The repairs on the global routes are on for slew, capacitance and fanout only; setup and hold are repaired by the ECO on the sign-off's extraction.
   - The design point leaves 0.1% of drop margin at the hub's north-east corner (2.39% against 2.5% on VDD in route-top-8, 2.40% in route-top-6), whose nearest VDD bumps stand 59 um away.
   - Two builds of one commit differ only in the flow's own SPEF files, whose header carries the writer's date, and in the CPU time that the synthesis report gives. No stage reads either into its hash and neither is handed off. Every database, netlist, DEF, GDS, view and hand-off SPEF came out byte-identical (runs/release-1.1.rst).
-  - In the release clone, `make` after both levels' finish stamps were removed ran the top again from its floorplan, not from the finish stage alone, and the cause was not found. Every stage gave the same bytes, so the result stands, but the run took 16 minutes where 3 were expected.
+  - In release 1.1's clone, `make` after both levels' finish stamps were removed ran the top again from its floorplan. The cause, a missing hash file that make 4.4 treated as intermediate, is fixed in e1ae637. A rebuild now redoes only the finish stages.
+  - The ECO's worst setup path, +21.0 ps, is the new `evt_miss` path from a channel's `out_valid` (runs/eco1.rst).
   - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4). Release 1.1's clone was placed beside them, and its lock check passed.
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
   - The top has about 20,100 cells after synthesis, 26% over its planned 16,000.
