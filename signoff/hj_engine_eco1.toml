@@ -130,3 +130,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# The patched bench against a bad ECO: the released RTL, where 0x058 answers PSLVERR, and two faults in the miss
+# enable (a miss read from slot 0 alone, and build rows counted as misses). Each is planted in the built copy of
+# the patched RTL.
+[[fault]]
+name = "released_rtl"
+build = "cp rtl/hj_engine.sv rtl/hj_regs.sv rtl/hj_return_buffer.sv build/hj_engine_eco1/src/rtl/"
+fails = "bench"
+
+[[fault]]
+name = "miss_from_slot_0"
+build = "sed -i 's/merged_probe & ~|merged_match;/merged_probe \\& ~merged_match[0];/' build/hj_engine_eco1/src/rtl/hj_return_buffer.sv"
+fails = "bench"
+
+[[fault]]
+name = "miss_on_build_rows"
+build = "sed -i 's/merged_valid & merged_probe & ~|merged_match;/merged_valid \\& ~|merged_match;/' build/hj_engine_eco1/src/rtl/hj_return_buffer.sv"
+fails = "bench"
