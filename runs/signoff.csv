@@ -16,6 +16,23 @@ hj_engine,setup_slack_ns,0.057398
 hj_engine,synth_cells,20080
 hj_engine,timed_endpoints,66248
 hj_engine,wire_length_um,598348
+hj_engine_eco1,bench_bist_cycles,2599
+hj_engine_eco1,bench_build_rate_permille,1000
+hj_engine_eco1,bench_probe_latency_cycles,17
+hj_engine_eco1,bench_probe_rate_permille,1000
+hj_engine_eco1,cell_area_um2,4741.66
+hj_engine_eco1,core_area_um2,150578
+hj_engine_eco1,die_area_um2,152267
+hj_engine_eco1,excepted_endpoints,2667
+hj_engine_eco1,exceptions,19
+hj_engine_eco1,hold_slack_ns,0.005194
+hj_engine_eco1,max_delays_ns,11
+hj_engine_eco1,period_ns,1
+hj_engine_eco1,power_mw,174.571
+hj_engine_eco1,setup_slack_ns,0.021013
+hj_engine_eco1,synth_cells,19979
+hj_engine_eco1,timed_endpoints,66512
+hj_engine_eco1,wire_length_um,603224
 hj_partition,bench_bist_cycles,2599
 hj_partition,bench_build_rate_permille,1000
 hj_partition,bench_probe_latency_cycles,17
