@@ -6,33 +6,33 @@ Bourree-HJ is a multi-column hash-join engine for a database accelerator, implem
 
 ## Targets and results
 
-Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-6 and the top's from signoff-top-7 (route-top-8), the recorded runs of release 1.1 (runs/release-1.1.rst), unless the row names another run.
+Figures name the run that made them; runs/ has the table and a record of each run. The partition's figures come from signoff-partition-6 and the top's from signoff-top-7 (route-top-8), the recorded runs of release 1.1 (runs/release-1.1.rst), unless the row names another run. The ECO's figures come from signoff-eco1-1 and the own checks run on its outputs in the same clean clone at 993a3b5 (runs/eco1.rst).
 
-| target | limit | hj_partition | hj_engine | run |
-|---|---|---|---|---|
-| build rate | 1000 per mille | | 1000 (bench on the RTL) | signoff bench |
-| probe rate, at most one match a probe | 1000 per mille | | 1000 | signoff bench |
-| probe latency | 18 cycles at most | | 17 | signoff bench |
-| BIST run | 20,000 cycles at most | | 2,599 | signoff bench |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-partition-6, signoff-top-7 |
-| coverage | 90% of lines and branches | 100% and 100% | 99.1% and 94.8% | signoff-partition-6, signoff-top-7 |
-| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +57.4 ps (capture), +59.6 ps in func | signoff-partition-6, signoff-top-7 |
-| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +4.9 ps | signoff-partition-6, signoff-top-7 |
-| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 75.6 ps at SS and 42.5 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-8 |
-| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +57.4 ps, hold +4.3 ps at worst) | make flat-timing, route-top-8 |
-| size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 36,279: 29,130 cells, 7,141 taps, 8 macros (20,080 after synthesis); the whole engine 95,843 with its 40 macros | final DEFs of signoff-partition-6 and signoff-top-7 |
-| partition utilization | 53% | 53.6% placed, 53.7% routed | | signoff-partition-4 |
-| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | route-top-8 |
-| outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | signoff goals |
-| SLVT share | 25% of cells at most | 0% | 0% | make LEVEL-targets, route-top-8 |
-| hold-buffer area | under 10% of cell area | 1.55% routed | 3.94% routed | signoff-partition-4, route-top-8 |
-| scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, one lockup latch, longest hop 33.6 um | make LEVEL-floorplan-check |
-| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | make scan-shift, route-top-8 |
-| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | signoff-partition-6, signoff-top-7 |
-| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-8 |
-| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | signoff-partition-6, signoff-top-7 |
-| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-6, signoff-top-7 |
-| whole sign-off | SIGNOFF PASS, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | signoff-partition-6, signoff-top-7, release 1.1 |
+| target | limit | hj_partition | hj_engine | hj_engine_eco1 (release 1.2) | run |
+|---|---|---|---|---|---|
+| build rate | 1000 per mille | | 1000 (bench on the RTL) | 1000 (patched bench) | signoff bench, signoff-eco1-1 |
+| probe rate, at most one match a probe | 1000 per mille | | 1000 | 1000 | signoff bench, signoff-eco1-1 |
+| probe latency | 18 cycles at most | | 17 | 17 | signoff bench, signoff-eco1-1 |
+| BIST run | 20,000 cycles at most | | 2,599 | 2,599 | signoff bench, signoff-eco1-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | 29 of 30 and 18 of 20, none drawn in the new lines; three planted faults in the new logic caught | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
+| coverage | 90% of lines and branches | 100% and 100% | 99.1% and 94.8% | 99.1% and 94.8% | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
+| routed setup slack, every mode at SS | 0 or better | +21.7 ps | +57.4 ps (capture), +59.6 ps in func | +21.0 ps (func, the new `evt_miss` path) | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
+| routed hold slack, every mode at FF | 0 or better | +6.3 ps | +4.9 ps | +5.2 ps | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
+| clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 75.6 ps at SS and 42.5 ps at FF across both levels (own flat timing) | 79.5 ps at SS and 42.5 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-8, signoff-eco1-1 |
+| flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +57.4 ps, hold +4.3 ps at worst) | pass in every mode at SS and FF (setup +21.0 ps, hold +4.3 ps at worst) | make flat-timing, route-top-8, signoff-eco1-1 |
+| size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 36,279: 29,130 cells, 7,141 taps, 8 macros (20,080 after synthesis); the whole engine 95,843 with its 40 macros | 36,534: 29,385 cells, 7,141 taps, 8 macros (255 cells added by the ECO; 19,979 after synthesis of the patched RTL); the whole engine 96,098 with its 40 macros | final DEFs of signoff-partition-6 and signoff-top-7, signoff-eco1-1 |
+| partition utilization | 53% | 53.6% placed, 53.7% routed | |  | signoff-partition-4 |
+| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | unchanged | route-top-8, signoff-eco1-1 |
+| outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | unchanged (frozen check: 0 changes to ports, pins, pin order, outline and placement) | signoff goals, signoff-eco1-1 |
+| SLVT share | 25% of cells at most | 0% | 0% | 0% | make LEVEL-targets, route-top-8, signoff-eco1-1 |
+| hold-buffer area | under 10% of cell area | 1.55% routed | 3.94% routed | 3.92% routed | signoff-partition-4, route-top-8, signoff-eco1-1 |
+| scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, one lockup latch, longest hop 33.6 um | 925 to 949 flops (chains 1 and 2 grew to 935 and 949), one lockup latch, longest hop 34.9 um | make LEVEL-floorplan-check, signoff-eco1-1 |
+| scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | final netlists pass at 10 ns | make scan-shift, route-top-8, signoff-eco1-1 |
+| static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | 1.86% (VDD), 1.31% (VSS) | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
+| static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-8, signoff-eco1-1 |
+| bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | 24 of 24, synthesized and final netlists | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
+| DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
+| whole sign-off | SIGNOFF PASS, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | SIGNOFF PASS, 31 checks passed | signoff-partition-6, signoff-top-7, release 1.1; signoff-eco1-1 |
 
 ![routed top](runs/hj_engine_routed.png)
 
@@ -46,7 +46,7 @@ The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um n
 
 The closure of the routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
 
-ECO 1 (`hj_engine_eco1`, release 1.2 when signed off) adds the `MISSES` counter at `0x058` as an ECO on release 1.1's routed top (runs/eco1.rst, run eco1-1 at c7674c8). A clean clone rebuilt the released levels with release 1.1's sha256, and then built the ECO: 255 cells added, none moved, removed or resized, 620 nets rerouted, setup +21.0 ps at SS and hold +5.2 ps at FF. The ECO is not signed off yet, and release 1.2 has not been made. Three steps have not run: the whole sign-off run with `--record`, the `--release` run, and three own checks on the ECO (flat timing, the drop at the design point, and correlation). The patched bench has not been seen to fail on the released RTL or on a mutant of the miss logic. The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
+ECO 1 (`hj_engine_eco1`) adds the `MISSES` counter at `0x058` as an ECO on release 1.1's routed top (runs/eco1.rst). A clean clone beside the locked limits rebuilt the released levels with release 1.1's sha256 and then the ECO (run eco1-1, at c7674c8): 255 cells added, none moved, removed or resized, 620 nets rerouted. At 993a3b5 in the same clone, the ECO's whole sign-off run with `--record`, signoff-eco1-1, gave SIGNOFF PASS with 31 checks passed: setup +21.0 ps at SS, hold +5.2 ps at FF, the frozen check and the ECO's own goals within their bounds, and three faults planted in the new logic caught by the patched bench. Every own check passed on the ECO'd top there: flat timing with the partitions in every mode at SS and FF (clk skew 79.5 ps), the drop at the design point (2.39% on VDD, as released), the scan shift through all 40 chains, the reset check, the target and floorplan checks and the correlation. The ECO's figures are in runs/signoff.csv (08c304a). The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
