@@ -3,7 +3,7 @@ Bourree-HJ integration notes
 
 Bourree-HJ reaches the chip as one hard block, ``hj_engine``, with the four copies of ``hj_partition`` already placed inside it. Its outline is an L whose north-east quarter belongs to the neighbouring decompression engine. Every signal pin sits on the west, south or north edge of the L, the supply comes from bumps straight above it on M9, and the chip sees three clocks, four resets and the test ports. These notes give what the chip team needs to place, power, clock and time the engine, and how its views are built and checked.
 
-Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-6 and signoff-top-6 judged for release 1.1 (runs/release-1.1.rst), from which the hand-off views below were built.
+Unless a figure names another run, layout figures are read from the layouts that the whole sign-off runs signoff-partition-6 and signoff-top-7 (route-top-8) judged for release 1.1 (runs/release-1.1.rst), from which the hand-off views below were built.
 
 Outline
 -------
@@ -441,7 +441,7 @@ Hand-off views
      - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
      - ``write_sdc`` after reading ``constraints/LEVEL.sdc`` in that mode, with the budgets' reference pins from the slow corner's SPEF
 
-Each session is run by the router, as the layout stages are, through scripts/handoff.tcl with ``HANDOFF_STEP`` set to ``corner``, ``mode`` or ``readback``. The ASAP7 kit has one set of extraction rules, so the three SPEFs hold the same parasitics. The top's routing still has shorts and an open net (signoff/pending), which the extraction reports net by net and extracts all the same, as the sign-off does. Without ``PORT_DRIVERS=0`` the clock port's driving cell would be counted into every arc of a view, and with several corners in one session every view would get the slow clock-to-output.
+Each session is run by the router, as the layout stages are, through scripts/handoff.tcl with ``HANDOFF_STEP`` set to ``corner``, ``mode`` or ``readback``. The ASAP7 kit has one set of extraction rules, so the three SPEFs hold the same parasitics. Without ``PORT_DRIVERS=0`` the clock port's driving cell would be counted into every arc of a view, and with several corners in one session every view would get the slow clock-to-output.
 
 The top's Liberty view holds its clock tree in its arcs and describes it in ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. Time it with propagated clocks, because with ideal clocks the timer takes the insertion delay out of the arcs again. Its setup and hold arcs already hold the 5% derates, and its clock-to-output arcs take them from a cell derate on the instance, as any cell's do.
 
@@ -543,10 +543,24 @@ A read-back passes when each view is read without error and every driver with a 
      - -0.15 (``rst_n``)
      - not timed
 
+ECO 1: what changes for the chip
+--------------------------------
+
+Release 1.2 is the ECO'd top ``hj_engine_eco1``, built by ``make hj_engine_eco1`` from release 1.1's routed top (runs/eco1.rst). Its cell is still named ``hj_engine``, and the partition is release 1.1's, with the same GDS. What changes for the chip team:
+
+- One register: ``MISSES`` at ``0x058``, read-only, a 32-bit count of probe rows that matched no build row (Bourree-HJ interface, Registers). In release 1.1, ``0x058`` completes with ``PSLVERR``. A write to it still completes with ``PSLVERR``, and every other register and address is unchanged.
+- Two scan chains grow. The 33 new flops join top chains 1 and 2, which grow from 925 to 935 and from 926 to 949 flops. The other 38 chains, the chain ports and the scan protocol stay as they were (Bourree-HJ test document), and every top chain stays within 5% of the top's mean of 929.5. Test patterns must be generated again from the new chain definitions.
+- Outline, pins, pin order, supply pins and bumps do not change: the sign-off's frozen check compares them with release 1.1's final DEF. No release 1.1 cell moves. 255 cells are added in free sites inside the top.
+- Timing at the ports: the new logic lies between internal registers, and every port budget keeps its value (Port budgets). The budgets count from the mean arrival of each clock at the engine's registers, and the new flops move that mean, so the hand-off SDC names another reference register for ``clk``, ``pclk`` and ``tck``; apart from the reference pins, the four SDC files of the two builds are the same. The LEF is byte-identical to release 1.1's. The worst internal setup path at SS is the new ``evt_miss`` path, at +21.0 ps (runs/eco1.rst).
+
+The ECO's views replace the released top's one for one. ``make hj_engine_eco1-handoff`` writes them to ``build/handoff/hj_engine_eco1/``, named after the cell as ``hj_engine.gds``, ``.lef``, ``_slow.lib``, ``_typical.lib``, ``_fast.lib``, ``.v``, ``_slow.spef``, ``_typical.spef``, ``_fast.spef`` and the four SDC files. They are made and read back as under Hand-off views. ``make hj_engine_eco1-chains`` writes the chain definitions to ``build/handoff/hj_engine_eco1/chains``. The partition's views in ``build/handoff/hj_partition/`` are unchanged.
+
+In the release clone at 993a3b5 (runs/release-1.2.rst), ``make hj_engine_eco1-handoff hj_engine_eco1-chains`` built them from the ECO's layout (run eco1-1's bytes), and every read-back passed: the router read the database, LEF and three Liberty views; the timer read the netlist, SPEF and SDC with setup / hold of +21.0 / +23.3 ps in func, capture and bist at SS, +159.5 / +12.6 ps in func at TT, +215.2 / +5.2 ps in func at FF and +476.7 / +25.5 ps in shift at SS; KLayout read the GDS. The chain definitions hold 40 chains, 16,612 flops and 33 lockup latches. In the same clone, ``make hj_engine-handoff`` gave release 1.1's top the figures of the table under Read-back.
+
 Open items
 ----------
 
-Both levels pass the sign-off whole and under the release bars (signoff-partition-6 and signoff-top-6, release 1.1), and signoff/pending is empty. What stays open and touches the integration:
+Both levels pass the sign-off whole and under the release bars (signoff-partition-6 and signoff-top-7, release 1.1), and so does the ECO'd top of release 1.2 (signoff-eco1-1, runs/release-1.2.rst); signoff/pending is empty. What stays open and touches the integration, for both releases:
 
 - The top's global route ends with 19 gcell edges one track into the router's reserve, on the M5 straps' column at the notch corner and at the east end of the region above ``u_part0`` (route-top-8), which detailed routing clears with no marker. The corridor by the notch corner is the top's fullest place (specification, Routing budget): a change of the top's floorplan or of the partitions' pins there should add no net across it.
 - The design point leaves 0.1% of the top's drop share at the hub's north-east corner (2.40% against 2.5% on VDD): the chip's bumps there should not stand further from the hub than the array of this note gives.

@@ -55,6 +55,7 @@ ECO 1 (`hj_engine_eco1`) adds the `MISSES` counter at `0x058` as an ECO on relea
   - Two builds of one commit differ only in the flow's own SPEF files, whose header carries the writer's date, and in the CPU time that the synthesis report gives. No stage reads either into its hash and neither is handed off. Every database, netlist, DEF, GDS, view and hand-off SPEF came out byte-identical (runs/release-1.1.rst).
   - In release 1.1's clone, `make` after both levels' finish stamps were removed ran the top again from its floorplan. The cause, a missing hash file that make 4.4 treated as intermediate, is fixed in e1ae637. A rebuild now redoes only the finish stages.
   - The ECO's worst setup path, +21.0 ps, is the new `evt_miss` path from a channel's `out_valid` (runs/eco1.rst).
+  - No mutant of the sign-off's draw (signoff-eco1-1) fell in the ECO's new lines. Three faults planted in the new logic stand in, and the bench catches each, but a miss read from slot 0 alone is caught by one of the 17 runs only, the workload run (runs/eco1.rst).
   - A clone outside the project's parent folder has no locked limits beside it, so the sign-off's lock check reads N/A there (as in signoff-top-4). Release 1.1's clone was placed beside them, and its lock check passed.
   - The partition's worst setup path is still the reset fan-out from its `rst_n` port (+21.7 ps); no register was added at its edge.
   - The top has about 20,100 cells after synthesis, 26% over its planned 16,000.
