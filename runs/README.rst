@@ -186,10 +186,10 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 19
      - 0
      - 4,688
-   * - eco1-1 (signoff-eco1-1)
+   * - eco1-1 (signoff-eco1-1, release 1.2)
      - c7674c8 built, 993a3b5 signed off, clean clone beside the locked limits
      - hj_engine_eco1
-     - ECO on route-top-8's database and GDS, whole sign-off with --record, SIGNOFF PASS
+     - ECO on route-top-8's database and GDS, whole sign-off with --record, SIGNOFF PASS, then --release
      - +21.0 (sign-off, func)
      - 0
      - +5.2 (FF)
@@ -197,4 +197,4 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 0
      - 4,719
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst, release-1.0.rst, route-top-5.rst, route-top-6.rst, signoff-top-5.rst, route-top-7.rst, signoff-top-6.rst, route-top-8.rst, release-1.1.rst (with signoff-partition-6 and signoff-top-7) and eco1.rst (with signoff-eco1-1). The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst, release-1.0.rst, route-top-5.rst, route-top-6.rst, signoff-top-5.rst, route-top-7.rst, signoff-top-6.rst, route-top-8.rst, release-1.1.rst (with signoff-partition-6 and signoff-top-7) eco1.rst (with signoff-eco1-1) and release-1.2.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.

@@ -3,7 +3,7 @@ ECO 1: the MISSES counter on the released top
 
 Run eco1-1. The ECO stage ``make hj_engine_eco1`` built at commit c7674c8 in a clean clone beside the locked limits, with an empty build folder. The released levels were rebuilt first from the unchanged RTL and scripts. The figures below come from that build. The sign-off figures come from a partial sign-off run (``--only`` without the function groups) on a build of b633f1d. That build's ECO GDS, DEF and database have the same sha256 as eco1-1's.
 
-Status: the ECO's whole sign-off run with ``--record``, signoff-eco1-1, gave SIGNOFF PASS in a clean clone of 993a3b5 (below).
+Status: signed off. The ECO's whole sign-off run with ``--record``, signoff-eco1-1, gave SIGNOFF PASS in a clean clone of 993a3b5 (below), and the ECO passed under ``--release`` as release 1.2 at 08c304a (runs/release-1.2.rst).
 
 Start database
 --------------

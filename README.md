@@ -32,7 +32,7 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-8, signoff-eco1-1 |
 | bench on the gate-level netlists, BIST runs included | every run passes | 24 of 24 | 24 of 24, synthesized and final netlists | 24 of 24, synthesized and final netlists | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
 | DRC and LVS | no error beyond a stock block's | pass | pass; DRC found no marker in the 310 of 1,548 windows it ran on | pass; DRC found no marker in the 310 of 1,548 windows it ran on | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
-| whole sign-off | SIGNOFF PASS, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | SIGNOFF PASS, 31 checks passed | signoff-partition-6, signoff-top-7, release 1.1; signoff-eco1-1 |
+| whole sign-off | SIGNOFF PASS, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | SIGNOFF PASS, 29 checks passed, then PASS under --release | SIGNOFF PASS, 31 checks passed, then PASS under --release | signoff-partition-6, signoff-top-7, release 1.1; signoff-eco1-1, release 1.2 |
 
 ![routed top](runs/hj_engine_routed.png)
 
@@ -46,7 +46,7 @@ The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um n
 
 The closure of the routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
 
-ECO 1 (`hj_engine_eco1`) adds the `MISSES` counter at `0x058` as an ECO on release 1.1's routed top (runs/eco1.rst). A clean clone beside the locked limits rebuilt the released levels with release 1.1's sha256 and then the ECO (run eco1-1, at c7674c8): 255 cells added, none moved, removed or resized, 620 nets rerouted. At 993a3b5 in the same clone, the ECO's whole sign-off run with `--record`, signoff-eco1-1, gave SIGNOFF PASS with 31 checks passed: setup +21.0 ps at SS, hold +5.2 ps at FF, the frozen check and the ECO's own goals within their bounds, and three faults planted in the new logic caught by the patched bench. Every own check passed on the ECO'd top there: flat timing with the partitions in every mode at SS and FF (clk skew 79.5 ps), the drop at the design point (2.39% on VDD, as released), the scan shift through all 40 chains, the reset check, the target and floorplan checks and the correlation. The ECO's figures are in runs/signoff.csv (08c304a). The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
+Release 1.2 is commit 08c304a (runs/release-1.2.rst): the top `hj_engine_eco1`, which is release 1.1's routed top with ECO 1, the `MISSES` counter at `0x058` (runs/eco1.rst), and release 1.1's partition. A clean clone of 08c304a beside the locked limits ran `make -k signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=7` in 146 minutes: it built both released levels with release 1.1's sha256 (partition GDS cc3d39df, top GDS f0b9d4df, top database 28fffc75) and the ECO with eco1-1's (GDS 3242bb4f), and gave SIGNOFF PASS under `--release` for hj_partition (29 passed), hj_engine (30) and hj_engine_eco1 (32, its record check 19 of 19). Every own check passed there on both released levels and on the ECO'd top. The ECO's recorded run is signoff-eco1-1, SIGNOFF PASS with 31 passed, in a clean clone at 993a3b5: 255 cells added, none moved, removed or resized, 620 nets rerouted, all within the ECO's own goals; setup +21.0 ps at SS and hold +5.2 ps at FF; flat timing with the partitions passes in every mode at SS and FF (clk skew 79.5 ps); the drop at the design point is 2.39% on VDD, as released; the patched bench catches three faults planted in the new logic; and make's equivalence check proves the patched RTL's synthesized netlist equal to the patched RTL, while the sign-off's equiv check proves the ECO'd netlist equal to that synthesized netlist. The ECO's hand-off views replace the released top's (doc/integration.rst). The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
@@ -90,7 +90,10 @@ The tools needed are those installed on the project's machines: the four tools n
 make test                      # what CI runs: the checks listed below
 make hj_partition-place_detail # one level up to a stage
 make hj_engine-place_detail    # the top, with the partition's views
-make signoff                   # both levels to GDS, the sign-off command on each, then the own checks
+make signoff                   # both levels and the ECO to GDS, the sign-off command on each, then the own checks
+make hj_engine_eco1            # ECO 1 on the released top's routed database, to GDS (eco/)
+make hj_engine_eco1-checks     # the own checks on the ECO'd top, after its sign-off run
+make hj_engine_eco1-handoff    # the ECO'd top's hand-off views, in build/handoff/hj_engine_eco1
 make flat-timing               # both levels flat, every mode at SS and FF, with the clk skew across them
 make ir-design-point           # the static drop of each level at 1.25 times the greater of probe and BIST power
 make equivalence               # both levels' synthesized netlists proved equal to their RTL
@@ -101,4 +104,4 @@ make chains                    # scan chain definitions of both levels for the h
 make handoff                   # hand-off views of both levels and their read-back, in build/handoff
 ```
 
-`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the constraint checks of both synthesized levels, the sign-off command's lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proofs of the partition's synthesized and placed netlists and of the top's synthesized netlist against their RTL, `signoff run --early` on both levels, the partition's floorplan and target checks and the four-state reset check. It closes with a line `N passed, N failed`; on 8360329 it took 19 minutes in a clean clone.
+`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the constraint checks of both synthesized levels, the sign-off command's lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proofs of the partition's synthesized and placed netlists and of the top's synthesized netlist against their RTL, `signoff run --early` on both levels, the partition's floorplan and target checks, the four-state reset check, and on the ECO's patched RTL and bench the lint, the sign-off command's lock, design and bench checks and the equivalence proof of its synthesized netlist. It closes with a line `N passed, N failed`; on 08c304a it gave 15 passed, 0 failed in 23 minutes in a clean clone with an empty HOME.
