@@ -303,7 +303,7 @@ The insertion delays are the timer's clock latency report (rising edge, network 
 
 The three clocks are asynchronous to each other outside scan shift, and the engine crosses between them through its own two-flop synchronizers, so the chip needs no phase relation between them. In scan shift the tester drives ``pclk`` with ``clk``, in phase, because the chains pass between the two domains.
 
-Every reset is asynchronous at its port and synchronized inside the domain it serves, except that the TAP takes ``trst_n`` and ``por_n`` as asynchronous clears. The synchronizers need their clocks running, so a reset takes effect only while the clock it reaches runs. A reset must be held low for at least three cycles of the slowest clock it reaches.
+Every reset is asynchronous at its port and synchronized inside the domain it serves, except that the TAP takes ``trst_n`` and ``por_n`` as asynchronous clears. The synchronizers need their clocks running, so a reset takes effect only while the clock it reaches runs.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ Every reset is asynchronous at its port and synchronized inside the domain it se
      - Resets everything, the BIST failure record and the BIST command toggle included. It is the only reset of the BIST engines.
    * - ``rst_n``
      - 3 ``clk`` cycles (3 ns, 30 ns in scan shift)
-     - Clears the datapath, rows in flight, tables, return buffer, staging and queue, registers, counters and row IDs. ``s_axis_tready`` and ``m_axis_tvalid`` fall after the second ``clk`` edge that sees it low. While it lasts, every APB access completes with ``PSLVERR``, no action and read data 0. A BIST run goes on and the failure record is kept.
+     - Clears the datapath, rows in flight, tables, return buffer, staging and queue, registers, counters and row IDs. ``s_axis_tready`` and ``m_axis_tvalid`` fall after the second ``clk`` edge that sees it low. While it lasts, an APB access completes with ``PSLVERR``, no action and read data 0, except one already open when it fell (doc/interface.rst, Where requests meet). A March already running goes on, a BIST run requested during it starts once it is released, and the failure record is kept.
    * - ``presetn``
      - 30 ns with ``pclk`` running
      - Resets the APB side of the bridge. ``pready`` stays 0 and an open access is abandoned.

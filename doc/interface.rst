@@ -199,7 +199,7 @@ Both streams follow AXI4-Stream. A transfer takes place on a rising ``clk`` edge
 - a table clear takes its slot in the row stream (one cycle);
 - a BIST run has been requested and has not finished.
 
-Builds are therefore never held back by the result stream until the 16 probes in flight are waiting for it. With ``m_axis_tready`` held at 1 and at most one match per probe, a row is accepted in every cycle.
+With ``m_axis_tready`` low, 66 result rows can be expanded (64 in the result queue, the output register and its one-row skid), and later records wait in the return buffer. Builds are therefore never held back by the result stream until the 16 probes in flight are waiting for it. With ``m_axis_tready`` held at 1 and at most one match per probe, a row is accepted in every cycle.
 
 A probe accepted on edge 0 with nothing ahead of it and ``m_axis_tready`` at 1 gives its first result transfer on edge 17, within the limit of 18.
 
@@ -226,7 +226,7 @@ Registers are 32 bits wide and word aligned, and unused bits read as zero. Confi
    * - ``0x008``
      - ``STATUS``
      - RO
-     - bit 0 ``BUSY`` (rows or a clear in flight, or results queued; also 1 during the flush ahead of a BIST run, which sends a clear down the pipeline), bit 1 ``BIST`` (a BIST run requested or running)
+     - bit 0 ``BUSY`` (rows or a clear in flight, or results queued; also 1 during the flush ahead of a BIST run, which sends a clear down the pipeline, and 0 during the March that follows, except for a table clear written during it), bit 1 ``BIST`` (a BIST run requested or running)
    * - ``0x010 + 4n``
      - ``COLn`` (n = 0 to 3)
      - RW
@@ -280,35 +280,40 @@ The APB side runs in ``pclk`` and the registers in ``clk``. Every access has wai
 Resets
 ------
 
-Each reset is asynchronous at the port and synchronized in the domain it serves, and it must be held low for at least three cycles of the slowest clock it reaches. In the table, edge *n* is the first rising edge of the named clock at which the reset is seen low, and edge *m* the first at which it is seen high again.
+Each reset is asynchronous at the port and synchronized in the domain it serves. In the table, edge *n* is the first rising edge of the named clock at which the reset is seen low, and edge *m* the first at which it is seen high again.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
+     - held low at least
      - what it clears alone
      - takes effect
      - released
    * - ``rst_n``
+     - 3 clk cycles
      - datapath, rows in flight, tables, return buffer, staging and queue, registers and counters, row IDs
      - ``s_axis_tready`` low after clk edge *n*\ +1; state cleared on every edge from *n*\ +2
      - ``s_axis_tready`` may rise after clk edge *m*\ +2
    * - ``presetn``
+     - 3 pclk cycles
      - APB side of the bridge
      - after pclk edge *n*\ +1
      - after pclk edge *m*\ +1
    * - ``trst_n``
+     - 3 ns with clk running
      - TAP controller, instruction and data registers, BIST failure record
      - TAP at once; record within 3 clk edges
      - at once
    * - ``por_n``
+     - 30 ns with clk and pclk running
      - everything, the failure record and the BIST command toggle included
      - as each of the above
      - as each of the above
 
-Rows accepted up to clk edge *n*\ +1, and every result not transferred by then, are discarded by ``rst_n``. Both ``s_axis_tready`` and ``m_axis_tvalid`` are 0 after edge *n*\ +1 while the reset lasts, so no transfer completes on either stream while the reset is active. ``rst_n`` does not stop or reset a BIST run, and it never clears the failure record.
+Rows accepted up to clk edge *n*\ +1, and every result not transferred by then, are discarded by ``rst_n``. Both ``s_axis_tready`` and ``m_axis_tvalid`` are 0 after edge *n*\ +1 while the reset lasts, so no transfer completes on either stream while the reset is active. The flush needs the datapath out of reset, so a run requested while ``rst_n`` is low starts once ``rst_n`` is released. A March already running is not touched by ``rst_n``, and ``rst_n`` never clears the failure record.
 
-While ``rst_n`` is active the clk side answers every APB access with ``PSLVERR`` and no action, and a read then returns 0. While ``presetn`` is active ``pready`` is 0 and no access is forwarded. An access left open when ``presetn`` falls is abandoned, and the first access after ``presetn`` rises completes normally.
+While ``rst_n`` is active the clk side answers every APB access with ``PSLVERR`` and no action, and a read then returns 0. While ``presetn`` is active ``pready`` is 0 and no access is forwarded. An access left open when ``presetn`` falls is abandoned, and an abandoned write may or may not take effect. The first access after ``presetn`` rises completes normally.
 
 Where requests meet
 -------------------
@@ -336,14 +341,16 @@ Where requests meet
      - APB is serial, so they act in order
    * - APB access during ``rst_n``
      - completes with ``PSLVERR``, no action, read data 0
+   * - APB access open when ``rst_n`` falls or rises
+     - it may act before the reset, which then clears its effect even if it completes without ``PSLVERR``, or act after the reset ends; otherwise it completes with ``PSLVERR`` and leaves no effect
    * - APB access during ``presetn``
-     - not completed; abandoned
+     - not completed; abandoned, and an abandoned write may or may not take effect
    * - counter read while it counts
      - returns the value at one clk edge inside the access; which increments it includes is free
    * - BIST start in mid-traffic
-     - admission closes, every accepted row is processed and every owed result row is sent on ``m_axis`` as the consumer takes it, then the tables, return buffer, staging and queue are emptied and BIST runs; ``s_axis_tready`` stays 0 until BIST is done; registers and counters keep their values and row IDs restart at 0
+     - admission closes as given under Memory BIST, every accepted row is processed and every owed result row is sent on ``m_axis`` as the consumer takes it, then the tables, return buffer, staging and queue are emptied and BIST runs; ``s_axis_tready`` stays 0 until BIST is done; registers and counters keep their values and row IDs restart at 0
    * - BIST start while the consumer holds ``m_axis_tready`` low
-     - BIST waits for the owed rows; ``rst_n`` empties the queue and lets it go on
+     - BIST waits for the owed rows; ``rst_n`` empties the queue, and the run goes on once it is released
    * - BIST start while BIST runs
      - ignored
    * - TAP reset (``trst_n`` or Test-Logic-Reset) during BIST
@@ -402,9 +409,9 @@ Bits 2 to 32 read as 0 while ``BUSY`` is 1, because the record is only captured 
 Memory BIST
 -----------
 
-BIST runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with a solid background on all 40 macros at once, each macro over all of its addresses. Macro IDs are ``8p+m`` for partition ``p``, with ``m`` 0 to 3 for the key store of slots 0 to 3 and 4 to 7 for their payload store, 32 to 35 for the probe staging macros (row bits ``[63:0]`` to ``[255:192]``) and 36 to 39 for the result queue macros in the same order. A failing read is a read whose data differs from the expected value in any bit. The first failing read, by cycle and then by lowest macro ID, is recorded with its lowest failing bit and stays until the record is cleared. Every failing read, simultaneous ones too, adds one to ``COUNT``. Only ``trst_n``, the Test-Logic-Reset state and ``por_n`` clear the record. A run, with the flush ahead of it, finishes within 20,000 clk cycles.
+BIST runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) with a solid background on all 40 macros at once, each macro over all of its addresses. Macro IDs are ``8p+m`` for partition ``p``, with ``m`` 0 to 3 for the key store of slots 0 to 3 and 4 to 7 for their payload store, 32 to 35 for the probe staging macros (row bits ``[63:0]`` to ``[255:192]``) and 36 to 39 for the result queue macros in the same order. A failing read is a read whose data differs from the expected value in any bit. The first failing read, by cycle and then by lowest macro ID, is recorded with its lowest failing bit and stays until the record is cleared. Every failing read, simultaneous ones too, adds one to ``COUNT``. Only ``trst_n``, the Test-Logic-Reset state and ``por_n`` clear the record. A run, with the flush ahead of it, finishes within 20,000 clk cycles with ``rst_n`` high and ``m_axis_tready`` at 1.
 
-A run is started by loading MBIST_CTRL, shifting a 1 and passing Update-DR. It ends with ``DONE`` set, every table empty and ``s_axis_tready`` free to rise.
+A run is started by loading MBIST_CTRL, shifting a 1 and passing Update-DR, and it ends with ``DONE`` set, every table empty and ``s_axis_tready`` free to rise. The request takes effect at the rising TCK edge that leaves Update-DR, and ``s_axis_tready`` falls within six clk cycles of it.
 
 Partition ports
 ---------------

@@ -213,9 +213,9 @@ Test
 
 Full scan with clock gating. Synthesis maps flops to plain flops, which the flow swaps for their scan twins after the floorplan and stitches by placement after the first global placement. Each partition has eight chains and the top eight more, all on top-level ports. Chains 0 to 7 are the top's, and chain k of ``u_part{p}`` is chain 8(p+1)+k, so the partitions take 8 to 39. Numbering the partition chains 8p+k would put partition 0 on the top's chains. A lockup latch clocked by the launching clock sits wherever a chain passes between clk and pclk flops and at the end of every partition chain. The TAP and its registers stay off the chains, since they set up the test. Clock gates are ICG cells whose test enable is ``scan_en``.
 
-BIST runs March C- on all 40 macros at once: five engines, one in each partition and one at the top, start together from the BIST controller. Before a run, the datapath is flushed. The ingress closes, every accepted row is processed, every owed result row is sent on ``m_axis`` as the consumer takes it, and then the tables, return buffer, staging and queue pointers and admission counts are cleared. AXI4-Stream does not allow a valid row to be withdrawn, so the owed rows are drained rather than discarded. If the consumer never takes them, ``rst_n`` empties the queue and the run goes on.
+BIST runs March C- on all 40 macros at once: five engines, one in each partition and one at the top, start together from the BIST controller. Before a run, the datapath is flushed. The ingress closes, every accepted row is processed, every owed result row is sent on ``m_axis`` as the consumer takes it, and then the tables, return buffer, staging and queue pointers and admission counts are cleared. AXI4-Stream does not allow a valid row to be withdrawn, so the owed rows are drained rather than discarded. If the consumer never takes them, ``rst_n`` empties the queue and the run goes on once it is released.
 
-Each engine reports, per cycle, its lowest failing macro with address and lowest failing bit, and the number of failing reads. The failure record keeps the first failure, by cycle and then by lowest macro ID, and adds all five counts with saturation at 255. March C- takes ten operations a word, so a partition's 256-word macros take 2,560 cycles and the top's register files fewer. With the flush and the TAP crossing a run stays well inside the 20,000 cycles allowed.
+Each engine reports, per cycle, its lowest failing macro with address and lowest failing bit, and the number of failing reads. The failure record keeps the first failure, by cycle and then by lowest macro ID, and adds all five counts with saturation at 255. March C- takes ten operations a word, so a partition's 256-word macros take 2,560 cycles and the top's register files fewer. With the flush and the TAP crossing, a run with ``rst_n`` high and the consumer taking its rows stays well inside the 20,000 cycles allowed.
 
 Floorplan and clocking
 ----------------------
