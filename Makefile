@@ -264,11 +264,19 @@ check: lint check-sdc equivalence
 function:
 	signoff run -j $(NUM_CORES) signoff/hj_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Own checks on a placed level: floorplan and scan targets, and the cell and channel targets
+# Own checks of the floorplan and scan targets and of the cell, hold-buffer and channel targets, on a level's final
+# layout as it is handed over (make signoff), and on its placed layout for CI
 .PHONY: $(addsuffix -floorplan-check,$(LEVELS)) $(addsuffix -targets,$(LEVELS))
-$(addsuffix -floorplan-check,$(LEVELS)): %-floorplan-check: build/%/6_place_detail.odb
-	$(call level_env,$*) openroad -exit -no_init scripts/check_floorplan.tcl
-$(addsuffix -targets,$(LEVELS)): %-targets: build/%/6_place_detail.odb
+$(addsuffix -floorplan-check,$(LEVELS)): %-floorplan-check: build/%/final.def
+	$(call level_env,$*) CHECK_DEF=$< CHECK_CHAINS=build/$*/scan_chains.txt openroad -exit -no_init scripts/check_floorplan.tcl
+$(addsuffix -targets,$(LEVELS)): %-targets: build/%/final.def
+	scripts/check_targets.sh $<
+
+.PHONY: $(addsuffix -placed-floorplan-check,$(LEVELS)) $(addsuffix -placed-targets,$(LEVELS))
+$(addsuffix -placed-floorplan-check,$(LEVELS)): %-placed-floorplan-check: build/%/6_place_detail.odb
+	$(call level_env,$*) CHECK_DEF=build/$*/6_place_detail.def CHECK_CHAINS=build/$*/scan_chains.txt \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+$(addsuffix -placed-targets,$(LEVELS)): %-placed-targets: build/%/6_place_detail.odb
 	scripts/check_targets.sh build/$*/6_place_detail.def
 
 # Flat timing of the routed top with its partitions, every mode at SS and FF, with the clk skew across both levels,
@@ -341,7 +349,8 @@ test-doc:
 	python3 scripts/bist_steps.py --check doc/test.rst
 
 CI_CHECKS += lint test-doc check-sdc function hj_partition-equivalence hj_partition-place_global \
-  hj_partition-equivalence-placed early hj_engine-equivalence hj_partition-floorplan-check hj_partition-targets reset-x \
+  hj_partition-equivalence-placed early hj_engine-equivalence hj_partition-placed-floorplan-check \
+  hj_partition-placed-targets reset-x \
   hj_engine_eco1-lint hj_engine_eco1-ci-function hj_engine_eco1-equivalence
 ci test:
 	scripts/run_checks.sh $(CI_CHECKS)

@@ -1,13 +1,13 @@
-# Holds a placed level to its floorplan, routing-layer and scan settings
+# Holds a placed or routed level to its floorplan, routing-layer and scan settings
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 
-# A checkpoint can be read only by the tool that wrote it, so the DEF is the default.
+# A checkpoint can be read only by the tool that wrote it, so the final DEF is the default.
 read_physical_libraries
 if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
   read_db $::env(CHECK_DB)
 } else {
-  set def $build_dir/6_place_detail.def
+  set def $build_dir/final.def
   if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
     set def $::env(CHECK_DEF)
   }
