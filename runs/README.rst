@@ -196,5 +196,25 @@ Each row is one run of the flow that decided something. Slack figures are at SS 
      - 19
      - 0
      - 4,719
+   * - final-targets-1
+     - 84b43eb, project build, release 1.2's bytes
+     - hj_partition
+     - make signoff with the target and floorplan checks on the final layout, SIGNOFF PASS, every own check passes
+     - +21.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,744
+   * - final-targets-1
+     - 84b43eb, project build, release 1.2's bytes
+     - hj_engine
+     - make signoff with the target and floorplan checks on the final layout, SIGNOFF PASS, every own check passes
+     - +57.4 (sign-off, capture)
+     - 0
+     - +4.9 (FF)
+     - 19
+     - 0
+     - 4,688
 
-Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst, release-1.0.rst, route-top-5.rst, route-top-6.rst, signoff-top-5.rst, route-top-7.rst, signoff-top-6.rst, route-top-8.rst, release-1.1.rst (with signoff-partition-6 and signoff-top-7) eco1.rst (with signoff-eco1-1) and release-1.2.rst. The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.
+Each run has a record in this folder: place-1.rst, signoff-partition-1.rst, signoff-partition-2.rst (bench-driven checks of the same routed partition, no new layout), route-global-top-1.rst, partition-fixes-trial.rst (a trial build outside the main flow, not in the table), signoff-partition-3.rst, route-top-1.rst, signoff-top-1.rst, signoff-partition-4.rst, signoff-top-2.rst, route-top-3.rst, signoff-top-3.rst, route-top-4.rst, signoff-partition-5.rst, signoff-top-4.rst, release-1.0.rst, route-top-5.rst, route-top-6.rst, signoff-top-5.rst, route-top-7.rst, signoff-top-6.rst, route-top-8.rst, release-1.1.rst (with signoff-partition-6 and signoff-top-7) eco1.rst (with signoff-eco1-1), release-1.2.rst and final-targets-1.rst (the target and floorplan checks on the final layouts, no new layout). The closure of the top's misses, class by class, with the trial layouts that decided each step, is in closure-routing.rst, closure-drop.rst, closure-timing.rst, closure-electrical.rst, closure-skew.rst and closure-partition-margin.rst. Short excerpts of the sign-off logs are in signoff/.

@@ -21,12 +21,12 @@ Figures name the run that made them; runs/ has the table and a record of each ru
 | clock skew through the hierarchy | 100 ps | 19.6 ps inside the partition | 75.6 ps at SS and 42.5 ps at FF across both levels (own flat timing) | 79.5 ps at SS and 42.5 ps at FF across both levels (own flat timing) | signoff-partition-4, route-top-8, signoff-eco1-1 |
 | flat timing, both levels, every mode at SS and FF | setup and hold 0 or better | | pass in every mode at SS and FF (setup +57.4 ps, hold +4.3 ps at worst) | pass in every mode at SS and FF (setup +21.0 ps, hold +4.3 ps at worst) | make flat-timing, route-top-8, signoff-eco1-1 |
 | size: placed instances without filler and decap cells | planned 22,000 a partition, 16,000 at the top, about 104,000 for the engine | 14,891: 12,225 cells, 2,658 taps, 8 macros (11,032 cells after synthesis) | 36,279: 29,130 cells, 7,141 taps, 8 macros (20,080 after synthesis); the whole engine 95,843 with its 40 macros | 36,534: 29,385 cells, 7,141 taps, 8 macros (255 cells added by the ECO; 19,979 after synthesis of the patched RTL); the whole engine 96,098 with its 40 macros | final DEFs of signoff-partition-6 and signoff-top-7, signoff-eco1-1 |
-| partition utilization | 53% | 53.6% placed, 53.7% routed | |  | signoff-partition-4 |
-| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | unchanged | route-top-8, signoff-eco1-1 |
+| partition utilization | 53% | 53.7% in the final layout (53.6% placed) | |  | make hj_partition-targets, final-targets-1 at 84b43eb |
+| channels between partitions | 12 um at most | | 11.88, 11.88 and 11.90 um | unchanged | make hj_engine-targets, final-targets-1 at 84b43eb; signoff-eco1-1 |
 | outline | 19,700 and 152,300 um2 at most | 19,670 um2 | 152,267 um2 bounding box, the L 114,162 um2 | unchanged (frozen check: 0 changes to ports, pins, pin order, outline and placement) | signoff goals, signoff-eco1-1 |
-| SLVT share | 25% of cells at most | 0% | 0% | 0% | make LEVEL-targets, route-top-8, signoff-eco1-1 |
-| hold-buffer area | under 10% of cell area | 1.55% routed | 3.94% routed | 3.92% routed | signoff-partition-4, route-top-8, signoff-eco1-1 |
-| scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um | 925 to 926 flops, one lockup latch, longest hop 33.6 um | 925 to 949 flops (chains 1 and 2 grew to 935 and 949), one lockup latch, longest hop 34.9 um | make LEVEL-floorplan-check, signoff-eco1-1 |
+| SLVT share | 25% of cells at most | 0% | 0% | 0% | make LEVEL-targets on the final layouts, final-targets-1 at 84b43eb; signoff-eco1-1 |
+| hold-buffer area | under 10% of cell area | 1.55% (314 cells, 27.0 um2) in the final layout | 3.92% (2,874 cells, 184.8 um2) in the final layout | 3.90% in the final layout | make LEVEL-targets, final-targets-1 at 84b43eb; make hj_engine_eco1-targets, signoff-eco1-1 |
+| scan chains | 8 a level, within 5% of the mean, hops of 40 um at most | 286 to 287 flops, longest hop 34.9 um, in the final layout | 925 to 926 flops, one lockup latch, longest hop 34.9 um, in the final layout | 925 to 949 flops (chains 1 and 2 grew to 935 and 949), one lockup latch, longest hop 34.9 um, in the final layout | make LEVEL-floorplan-check, final-targets-1 at 84b43eb; make hj_engine_eco1-floorplan-check, signoff-eco1-1 |
 | scan shift through all 40 chains | every chain shifts | final netlists of both levels pass at 10 ns | | final netlists pass at 10 ns | make scan-shift, route-top-8, signoff-eco1-1 |
 | static IR drop, sign-off's workload | 0.5% partition, 2.5% top | 0.21% | 1.86% (VDD), 1.31% (VSS) | 1.86% (VDD), 1.31% (VSS) | signoff-partition-6, signoff-top-7, signoff-eco1-1 |
 | static IR drop at the design point (own check) | 0.5% partition, 2.5% top | 0.27% at 36.0 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | 2.39% (VDD), 1.64% (VSS) at 218.2 mW | make ir-design-point, route-top-8, signoff-eco1-1 |
@@ -46,7 +46,7 @@ The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um n
 
 The closure of the routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
 
-Release 1.2 is commit 08c304a (runs/release-1.2.rst): the top `hj_engine_eco1`, which is release 1.1's routed top with ECO 1, the `MISSES` counter at `0x058` (runs/eco1.rst), and release 1.1's partition. A clean clone of 08c304a beside the locked limits ran `make -k signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=7` in 146 minutes: it built both released levels with release 1.1's sha256 (partition GDS cc3d39df, top GDS f0b9d4df, top database 28fffc75) and the ECO with eco1-1's (GDS 3242bb4f), and gave SIGNOFF PASS under `--release` for hj_partition (29 passed), hj_engine (30) and hj_engine_eco1 (32, its record check 19 of 19). Every own check passed there on both released levels and on the ECO'd top. The ECO's recorded run is signoff-eco1-1, SIGNOFF PASS with 31 passed, in a clean clone at 993a3b5: 255 cells added, none moved, removed or resized, 620 nets rerouted, all within the ECO's own goals; setup +21.0 ps at SS and hold +5.2 ps at FF; flat timing with the partitions passes in every mode at SS and FF (clk skew 79.5 ps); the drop at the design point is 2.39% on VDD, as released; the patched bench catches three faults planted in the new logic; and make's equivalence check proves the patched RTL's synthesized netlist equal to the patched RTL, while the sign-off's equiv check proves the ECO'd netlist equal to that synthesized netlist. The ECO's hand-off views replace the released top's (doc/integration.rst). The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
+Release 1.2 is commit 08c304a (runs/release-1.2.rst): the top `hj_engine_eco1`, which is release 1.1's routed top with ECO 1, the `MISSES` counter at `0x058` (runs/eco1.rst), and release 1.1's partition. A clean clone of 08c304a beside the locked limits ran `make -k signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=7` in 146 minutes: it built both released levels with release 1.1's sha256 (partition GDS cc3d39df, top GDS f0b9d4df, top database 28fffc75) and the ECO with eco1-1's (GDS 3242bb4f), and gave SIGNOFF PASS under `--release` for hj_partition (29 passed), hj_engine (30) and hj_engine_eco1 (32, its record check 19 of 19). Every own check passed there on both released levels and on the ECO'd top. The ECO's recorded run is signoff-eco1-1, SIGNOFF PASS with 31 passed, in a clean clone at 993a3b5: 255 cells added, none moved, removed or resized, 620 nets rerouted, all within the ECO's own goals; setup +21.0 ps at SS and hold +5.2 ps at FF; flat timing with the partitions passes in every mode at SS and FF (clk skew 79.5 ps); the drop at the design point is 2.39% on VDD, as released; the patched bench catches three faults planted in the new logic; and make's equivalence check proves the patched RTL's synthesized netlist equal to the patched RTL, while the sign-off's equiv check proves the ECO'd netlist equal to that synthesized netlist. The ECO's hand-off views replace the released top's (doc/integration.rst). Since d9cf8e4 `make signoff` holds each released level's final layout, not its placed one, to the hold-buffer, SLVT, utilization, channel, chain-balance and hop targets. In the project's build folder at 84b43eb, with release 1.2's bytes, it gave SIGNOFF PASS on all three configurations and every own check passed (final-targets-1, runs/final-targets-1.rst). The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
@@ -98,10 +98,12 @@ make flat-timing               # both levels flat, every mode at SS and FF, with
 make ir-design-point           # the static drop of each level at 1.25 times the greater of probe and BIST power
 make equivalence               # both levels' synthesized netlists proved equal to their RTL
 make scan-shift                # all 40 scan chains of the final netlists, shifted in simulation
+make hj_engine-targets         # a level's final layout against the cell, hold-buffer and channel targets
+make hj_engine-floorplan-check # a level's final layout against the floorplan, layer and scan targets
 make bump-sources              # regenerate signoff/hj_engine.bumps.toml from the top's grid
 make timing-correlation        # the ECO's last slack against the last sign-off run, by mode and corner
 make chains                    # scan chain definitions of both levels for the hand-off, in build/handoff/chains
 make handoff                   # hand-off views of both levels and their read-back, in build/handoff
 ```
 
-`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the constraint checks of both synthesized levels, the sign-off command's lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proofs of the partition's synthesized and placed netlists and of the top's synthesized netlist against their RTL, `signoff run --early` on both levels, the partition's floorplan and target checks, the four-state reset check, and on the ECO's patched RTL and bench the lint, the sign-off command's lock, design and bench checks and the equivalence proof of its synthesized netlist. It closes with a line `N passed, N failed`; on 08c304a it gave 15 passed, 0 failed in 23 minutes in a clean clone with an empty HOME.
+`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the constraint checks of both synthesized levels, the sign-off command's lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proofs of the partition's synthesized and placed netlists and of the top's synthesized netlist against their RTL, `signoff run --early` on both levels, the placed partition's floorplan and target checks, the four-state reset check, and on the ECO's patched RTL and bench the lint, the sign-off command's lock, design and bench checks and the equivalence proof of its synthesized netlist. It closes with a line `N passed, N failed`; on 08c304a it gave 15 passed, 0 failed in 23 minutes in a clean clone with an empty HOME.
