@@ -106,4 +106,4 @@ make chains                    # scan chain definitions of both levels for the h
 make handoff                   # hand-off views of both levels and their read-back, in build/handoff
 ```
 
-`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the constraint checks of both synthesized levels, the sign-off command's lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proofs of the partition's synthesized and placed netlists and of the top's synthesized netlist against their RTL, `signoff run --early` on both levels, the placed partition's floorplan and target checks, the four-state reset check, and on the ECO's patched RTL and bench the lint, the sign-off command's lock, design and bench checks and the equivalence proof of its synthesized netlist. It closes with a line `N passed, N failed`; on 08c304a it gave 15 passed, 0 failed in 23 minutes in a clean clone with an empty HOME.
+`make test` runs the RTL lint, the check of the test document's BIST steps against the bench's sequence, the constraint checks of both synthesized levels, the sign-off command's lock, design, bench, coverage and mutant checks on the top, the partition's flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proofs of the partition's synthesized and placed netlists and of the top's synthesized netlist against their RTL, `signoff run --early` on both levels, the placed partition's floorplan and target checks, the four-state reset check, and on the ECO's patched RTL and bench the lint, the sign-off command's lock, design and bench checks and the equivalence proof of its synthesized netlist. It closes with a line `N passed, N failed`; on 84b43eb it gave 15 passed, 0 failed in 21 minutes in a clean clone with an empty HOME.
