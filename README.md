@@ -46,7 +46,7 @@ The die is 114,162 um2, an L of 429.84 x 354.24 um less its 215.14 x 177.12 um n
 
 The closure of the routed top's misses is recorded class by class in runs/: routing at the channel under `u_part0`, the junction and the staging register files' pins (closure-routing.rst), the supply drop (closure-drop.rst), hold at the ports and the flow's correlation with the sign-off (closure-timing.rst), slew on the partitions' static inputs (closure-electrical.rst), skew across both levels and flat timing in shift (closure-skew.rst), and the partition's setup margin (closure-partition-margin.rst). The hand-off views are built by `make handoff` and the chain definitions by `make chains`; doc/test.rst gives the TAP, the BIST procedure and the test modes, and doc/integration.rst what the chip team needs.
 
-Release 1.2 is commit 08c304a (runs/release-1.2.rst): the top `hj_engine_eco1`, which is release 1.1's routed top with ECO 1, the `MISSES` counter at `0x058` (runs/eco1.rst), and release 1.1's partition. A clean clone of 08c304a beside the locked limits ran `make -k signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=7` in 146 minutes: it built both released levels with release 1.1's sha256 (partition GDS cc3d39df, top GDS f0b9d4df, top database 28fffc75) and the ECO with eco1-1's (GDS 3242bb4f), and gave SIGNOFF PASS under `--release` for hj_partition (29 passed), hj_engine (30) and hj_engine_eco1 (32, its record check 19 of 19). Every own check passed there on both released levels and on the ECO'd top. The ECO's recorded run is signoff-eco1-1, SIGNOFF PASS with 31 passed, in a clean clone at 993a3b5: 255 cells added, none moved, removed or resized, 620 nets rerouted, all within the ECO's own goals; setup +21.0 ps at SS and hold +5.2 ps at FF; flat timing with the partitions passes in every mode at SS and FF (clk skew 79.5 ps); the drop at the design point is 2.39% on VDD, as released; the patched bench catches three faults planted in the new logic; and make's equivalence check proves the patched RTL's synthesized netlist equal to the patched RTL, while the sign-off's equiv check proves the ECO'd netlist equal to that synthesized netlist. The ECO's hand-off views replace the released top's (doc/integration.rst). Since d9cf8e4 `make signoff` holds each released level's final layout, not its placed one, to the hold-buffer, SLVT, utilization, channel, chain-balance and hop targets. In the project's build folder at 84b43eb, with release 1.2's bytes, it gave SIGNOFF PASS on all three configurations and every own check passed (final-targets-1, runs/final-targets-1.rst). The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
+Release 1.2 is commit 08c304a (runs/release-1.2.rst): the top `hj_engine_eco1`, which is release 1.1's routed top with ECO 1, the `MISSES` counter at `0x058` (runs/eco1.rst), and release 1.1's partition. A clean clone of 08c304a beside the locked limits ran `make -k signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=7` in 146 minutes: it built both released levels with release 1.1's sha256 (partition GDS cc3d39df, top GDS f0b9d4df, top database 28fffc75) and the ECO with eco1-1's (GDS 3242bb4f), and gave SIGNOFF PASS under `--release` for hj_partition (29 passed), hj_engine (30) and hj_engine_eco1 (32, its record check 19 of 19). Every own check passed there on both released levels and on the ECO'd top. The ECO's recorded run is signoff-eco1-1, SIGNOFF PASS with 31 passed, in a clean clone at 993a3b5: 255 cells added, none moved, removed or resized, 620 nets rerouted, all within the ECO's own goals; setup +21.0 ps at SS and hold +5.2 ps at FF; flat timing with the partitions passes in every mode at SS and FF (clk skew 79.5 ps); the drop at the design point is 2.39% on VDD, as released; the patched bench catches three faults planted in the new logic; and make's equivalence check proves the patched RTL's synthesized netlist equal to the patched RTL, while the sign-off's equiv check proves the ECO'd netlist equal to that synthesized netlist. The ECO's hand-off views replace the released top's (doc/integration.rst). `make signoff` holds each released level's final layout to the hold-buffer, SLVT, utilization, channel, chain-balance and hop targets. In the project's build folder at 84b43eb, with release 1.2's bytes, it gave SIGNOFF PASS on all three configurations and every own check passed (final-targets-1, runs/final-targets-1.rst). The release 1.1 rerun from the floorplan is explained and fixed in e1ae637 (a missing hash file that make 4.4 treated as intermediate).
 
 - Two control mutants of the top survive that no port can show: a staging BIST engine that reports done early (the partitions' engines always finish later, so the run's end does not move), and an APB completion that differs only in a setup phase longer than one cycle, which APB does not allow.
 - Known weaknesses:
